@@ -1,0 +1,508 @@
+DMT transmitter specification
+=============================
+
+``dmt_tx`` is the upstream transmitter of a single-line VDSL2 CPE modem
+(profile 17a) on IHP SG13G2. It sits between the framer and the AFE interface.
+It takes framed bits from the framer, codes them with the 16-state
+four-dimensional trellis code, maps them onto up to 2,048 tones, runs an
+8,192-point real IFFT, adds a 640-sample cyclic extension with a raised-cosine
+overlap, and sends one 16-bit sample every third cycle. The core clock is
+105.984 MHz (9.435 ns), three times the 35.328 MS/s DAC rate, so one
+8,832-sample symbol leaves every 26,496 cycles, 4,000 symbols a second.
+
+The ports and registers are specified in the DMT transmitter interface note.
+This document gives the function, the arithmetic, the units and their
+interfaces, the floorplan, clocks, power and test, and derives the main sizes
+and margins. The reference model (``model/``) implements the arithmetic below
+bit for bit.
+
+The design is one flat level, ``dmt_tx``. At about 30,000 instances it is
+small for the flow, and every unit reaches every buffer bank through the
+rotation muxes, so no unit is self-contained enough to harden on its own.
+
+Units
+-----
+
+=============================  ==================  ===================================================
+Instance                       Module              Function
+=============================  ==================  ===================================================
+``u_seq``                      dmt_seq             symbol timer, buffer rotation, phase starts, clock-gate
+                                                   enables, strobe check
+``u_regs``                     dmt_regs            register port front end on reg_clk, request and
+                                                   acknowledge crossing, registers, bit swap, table access
+``u_trellis``                  dmt_trellis         framer port, word grants, tone-table walk (one pair a
+                                                   cycle), 64-bit gearbox, trellis code, termination
+``u_mapper``                   dmt_mapper          buffer clear, QAM mapping, gain, sync pattern, two
+                                                   buffer writes a cycle
+``u_fft``                      dmt_fft             split stage, 12 radix-2 stages, two butterflies a
+                                                   cycle, twiddle generation, twiddle table access
+``u_ext``                      dmt_ext             bit-reversed drain, cyclic extension, window and
+                                                   overlap, suffix store, sample port, window table access
+``u_bank_<b>_<l>``             dmt_bank_port       role muxes and interface slice of buffer b, lane l
+``u_tone_0``, ``u_tone_1``     dmt_tone_port       interface slices of the two tone tables
+``u_twiddle``                  dmt_twiddle_port    interface slice of the twiddle table
+``u_window``                   dmt_window_port     interface slice of the window table
+``u_cg_*``                     dmt_clock_gate      clock gates (sg13g2_slgcp_1)
+``u_rst_*``                    dmt_reset_sync      reset synchronizers
+=============================  ==================  ===================================================
+
+SRAMs sit inside the slice modules behind wrappers (``dmt_sram_2p_1024x32``,
+``dmt_sram_1p_1024x64``, ``dmt_sram_1p_1024x32``, ``dmt_sram_1p_256x32``),
+always as instance ``u_ram``. The macro inside a wrapper is ``u_macro``.
+
+==============================  ===============================  =====  ==============================================
+Instance                        Macro                            Count  Contents
+==============================  ===============================  =====  ==============================================
+``u_bank_<b>_<l>.u_ram``        RM_IHPSG13_2P_1024x32_c2_bm_bist 12     symbol buffers 0 to 2, lanes 0 to 3
+``u_tone_0.u_ram``, ``_1``      RM_IHPSG13_1P_1024x64_c2_bm_bist 2      tone tables, active and shadow
+``u_twiddle.u_ram``             RM_IHPSG13_1P_1024x32_c2_bm_bist 1      cos and sin of 2πk/8192, k = 1 to 1,024
+``u_window.u_ram``              RM_IHPSG13_1P_256x32_c2_bm_bist  1      window coefficient and stored suffix sample
+==============================  ===============================  =====  ==============================================
+
+The bit-mask and BIST inputs are tied off, except the window RAM's mask, which
+lets a coefficient be written without touching the stored suffix. ``A_DLY``
+and ``B_DLY`` are tied high.
+
+Symbol timing and rotation
+--------------------------
+
+The sequencer counts 26,496 cycles a period (cycle 0 to 26,495). The cycle-0
+edge is the symbol boundary. At each boundary the three buffers rotate: the
+buffer that was filled is transformed, the transformed one is drained and the
+drained one is filled. With rotation count r (0 to 2, advanced at each
+boundary) buffer r fills, buffer (r + 2) mod 3 is transformed and buffer
+(r + 1) mod 3 drains.
+
+=========  ===================  ===================================================
+Phase      Unit                 Cycles of the period
+=========  ===================  ===================================================
+fill       trellis and mapper   clear 512 (eight write ports), then one pair a cycle
+                                as bits arrive; framer words until cycle 25,344
+transform  IFFT                 about 14,600 with two multipliers
+drain      extension            8,832 samples, one every third cycle, the whole period
+=========  ===================  ===================================================
+
+Each buffer carries a flag that it holds a symbol. The flag is set when the
+fill of the buffer ends, cleared when the buffer is given the fill role, and
+cleared by reset and on disable. Transform, drain, suffix store, sticky bits
+and buffer clock gates act only on flagged buffers, so power-on SRAM contents
+never reach a sample or a status bit.
+
+The fill deadline is cycle 25,344. Words are accepted until then. From there
+missing bits are zero and the walk runs at one pair a cycle, so the last of
+1,024 pairs is mapped by cycle 26,368 plus the mapper pipeline, ahead of the
+boundary. The transform of a symbol starts at the boundary after its fill and
+its drain at the next one. The first sample leaves a fixed delay of at most 32
+cycles after the drain boundary, so the latency from the first framer word to
+the first sample is at most 2 x 26,496 + 32 = 53,024 cycles.
+
+Enable waits for a strobe event (interface note, Symbol strobe). Disable takes
+effect at a boundary: every flag is cleared, and the extension sends the
+windowed suffix of the symbol it was draining as a last tail of β samples.
+
+Trellis unit
+------------
+
+The trellis unit walks the active tone table from pair 0 to P - 1, one pair a
+cycle, and takes each pair's bits from a 64-bit gearbox that is refilled with
+32 bits whenever a framer word is present. The trellis state and the gearbox
+bit pointer form the one single-cycle loop of the design. The trellis code is
+the 16-state four-dimensional Wei code of ITU-T G.993.2 (VDSL2), clause 10.3
+(constellation encoder), with the bit extraction, bit conversion and
+termination written out below as this design applies them.
+
+A pair has tones x and y with bit counts bx and by. Its class is:
+
+* coded, when bx >= 2 and by >= 2;
+* one-bit, when bx = by = 1;
+* empty, otherwise. An empty pair takes no bits and writes no tone in a data
+  symbol.
+
+For a coded pair, z = bx + by - 1 bits u1 to uz are taken from the stream,
+u1 first. With trellis state (S3, S2, S1, S0), u0 = S0, and
+
+* v0 = u3, v1 = u1 ⊕ u3, w0 = u2 ⊕ u3, w1 = u0 ⊕ u1 ⊕ u2 ⊕ u3;
+* v_i = u_(i+2) for i = 2 to bx - 1, and w_i = u_(bx+i) for i = 2 to by - 1;
+* the next state is S0' = S0 ⊕ S1 ⊕ u2, S1' = S2 ⊕ u1 ⊕ u2, S2' = S3 ⊕ u2,
+  S3' = S0.
+
+Tone x gets the bx-bit value v = (v_(bx-1) ... v0) and tone y the by-bit value
+w. The state is 0 at the start of each symbol. The two pairs P - 2 and P - 1
+terminate the code: where such a pair is coded, u1 and u2 are not taken from
+the stream but set from the state, to u1 = S1 ⊕ S2, u2 = S0 ⊕ S1 at pair P - 2
+and u1 = S2 ⊕ S3, u2 = S3 at pair P - 1, and only z - 2 bits (u3 to uz) are
+taken. When both are coded, the state after pair P - 1 is 0.
+
+A one-bit pair takes two bits d0, d1 and gives tone x the value d0 and tone y
+the value d1, uncoded. The state is unchanged. Tone ordering puts such pairs
+first, ahead of the coded pairs.
+
+The bit total of a data symbol is L = Σ(bx + by - 1) over coded pairs, less 2
+for each coded pair among the last two, plus 2 for each one-bit pair. The
+host writes W = ceil(L / 32) with the table. If 32W < L the bits past the W
+words are zero.
+
+For a sync symbol the walk reads the same table for the tone indices and gains
+but takes no bits.
+
+Mapper
+------
+
+The mapper clears the fill buffer in 512 cycles (all 4,096 bins to zero, eight
+write ports), then maps each pair as the trellis delivers it and writes its
+two bins in the same cycle. Bins of different banks use port A of each bank;
+two bins of one bank use ports A and B of that bank. A tone with index 0 is
+never written, so bin 0 stays zero. A pair whose two tones share an index
+writes only tone y.
+
+Constellation. A b-bit value v gives the odd-integer point (x, y):
+
+* b = 1: v = 0 gives (1, 1), v = 1 gives (-1, -1).
+* b even: X is the two's-complement number (v_(b-1) v_(b-3) ... v1) and Y is
+  (v_(b-2) ... v0), each b/2 bits; x = 2X + 1 and y = 2Y + 1.
+* b odd, b >= 3: X is (v_(b-1) v_(b-3) ... v0), (b + 1)/2 bits, and Y is
+  (v_(b-2) ... v1), (b - 1)/2 bits; x = 2X + 1, y = 2Y + 1. With
+  s = 2^((b-1)/2), a point with |x| > 3s/2 is moved to x' = y - s (y > 0) or
+  y + s (y < 0), and y' = x - s/2 (x > 0) or x + s/2 (x < 0). This gives the
+  cross constellations for b >= 5 (largest coordinate 191 at b = 15) and an
+  8-point rectangle at b = 3.
+
+Gain. With g the tone's 12-bit gain and e = ceil(b/2), the bin is
+(I, Q) = (x·g·2^(3-e), y·g·2^(3-e)). For e > 3 this is an arithmetic right
+shift by e - 3 after adding 2^(e-4) (round half up). No bin exceeds 16 bits
+for any b and g (largest 32,502 at b = 14).
+
+Sync symbol. Every tone slot of pairs 0 to P - 1 with a nonzero index gets a
+4-QAM point, whatever its bit count. Slot t (t = 2p for tone x of pair p,
+2p + 1 for tone y) takes bits d_(2t+1) and d_(2t+2) of the sequence
+d_1 = ... = d_11 = 1, d_n = d_(n-9) ⊕ d_(n-11), restarted for each sync
+symbol, and its point is (1 - 2d_(2t+1), 1 - 2d_(2t+2)) with e = 1, so each
+component is ±4g. When the sync flag is set every sync point is negated.
+
+A bin is written as the 32-bit word {I[15:0], Q[15:0]} (I in bits 31 to 16) at
+bin address k, the tone index.
+
+Buffer banks
+------------
+
+A buffer is four banks (lanes), each a two-port 1024x32 SRAM. Bin address a
+(12 bits) lives in bank bank(a) at word a[11:2], where bank(a) is the XOR of
+two-bit codes over the set bits of a, with the codes 1, 2, 1, 3, 2, 1, 3, 2, 1,
+3, 2, 3 for bits 0 to 11 (function ``bank_of`` in ``dmt_pkg``). Neighbouring
+bits have different nonzero codes, so the four addresses of a radix-2 cycle
+below fall in four banks. Bins k and 4,096 - k also fall in different banks
+for every k from 1 to 2,047, which the model checks over all 13 passes.
+
+IFFT
+----
+
+The transform is a memory-based 4,096-point complex inverse FFT, preceded by a
+split stage that turns 4,096 tone bins into the input of an 8,192-point real
+transform. All values are 16-bit two's complement. Word n of the output holds
+samples 2n (I) and 2n + 1 (Q).
+
+Twiddles. Angle m (0 to 8,191, in units of 2π/8192) gives w = e^(+j2πm/8192)
+from the table T[k] = (cos_k, sin_k), k = 1 to 1,024, stored at address k - 1
+(interface note, TWIDDLE). With q = m[12:11] and r = m[10:0]:
+
+* r = 0: w is exactly j^q, and the product is formed by exchange and negation
+  without the multiplier (bypass), since 1.0 has no 16-bit code;
+* 1 <= r <= 1,024: (c, s) = T[r];
+* r > 1,024: (c, s) = (sin, cos) of T[2,048 - r];
+* then (c, s) is turned by j^q: q = 1 gives (-s, c), q = 2 gives (-c, -s),
+  q = 3 gives (s, -c).
+
+Every table value lies in 0 to 32,767, so the turned values never overflow.
+
+Products. For a 17-bit complex v and a twiddle (c, s),
+v·w = ((v_re·c - v_im·s + 2^14) >> 15, (v_re·s + v_im·c + 2^14) >> 15), with
+arithmetic shifts. In bypass, v·j^q is exact.
+
+Scaling. Each pass has one bit of SCALE (bit 0 the split stage, bits 1 to 12
+the radix-2 stages 0 to 11). A result x is shifted to (x + 1) >> 1 when the
+bit is set and kept as x when it is clear, then saturated to 16 bits. A
+saturation sets the sticky SATURATION bit.
+
+Split stage. Bins B[0..4,095] are read from the buffer. For k = 1 to 2,047,
+with A = B[k], C = B[4,096 - k] and w for m = k:
+
+* S = A + conj(C), D = A - conj(C) (17 bits each), T = D·w;
+* Z[k] = (S_re - T_im, S_im + T_re) and Z[4,096 - k] = (S_re + T_im, T_re - S_im),
+  each scaled and saturated.
+
+Cycle 0 of the split stage reads B[0] and B[2,048] and writes
+Z[0] = (A_re - A_im, A_re + A_im) for A = B[0] (the formula with C = 0 and
+w = 1) and Z[2,048] = (2 B_re, -2 B_im) for B = B[2,048] (the formula with
+A = C and w = j), each scaled and saturated. The split stage takes 2,048
+cycles, one split butterfly a cycle: two reads and two writes in two
+different banks.
+
+Radix-2 stages. Stage s (0 to 11) has span h = 2,048 >> s and pairs addresses
+(i, i + h) with bit log2(h) of i clear. With t = i mod h and m = t·2^(s+1):
+
+* u = a + b, v = a - b (17 bits);
+* a' = u and b' = v·w, each scaled and saturated, written back to i and i + h.
+
+Each cycle does two butterflies. For s <= 10, with q = h/2 and p = log2(q),
+cycle c (0 to 1,023) takes i1 = c with two zero bits inserted at bit p, and
+runs butterflies (i1, i1 + h) and (i1 + q, i1 + q + h). Their twiddles differ by
+a quarter turn, so the second is the first times j, and one table read serves
+both. Stage 11 runs (4c, 4c + 1) and (4c + 2, 4c + 3), both in bypass. The four
+addresses of a cycle differ in two neighbouring bits and so fall in four banks:
+each bank sees one read on port A and one write on port B. Stages are
+separated by a drain of the pipeline, because a stage reads what the stage
+before it wrote.
+
+After stage 11, address a holds z[bitrev12(a)], where
+z[n] = x[2n] + j·x[2n + 1]. The transform takes 2,048 + 12 x 1,024 cycles plus
+13 pipeline drains, about 14,600 cycles.
+
+Up to rounding, x[i] = Σ_k X[k]·e^(+j2πki/8192) / 2^shifts over the
+Hermitian extension of the bins (X[8,192 - k] = conj(X[k])), with the bins
+times (1 + j) at k = 0.
+
+``FFT_MULTIPLIERS`` is 2: two butterflies a cycle with one complex multiplier
+each. A radix-4 engine with three multipliers (10,500 cycles, base-4 output
+order) is accepted by the requirements but is not built.
+
+Extension
+---------
+
+The extension unit drains the transformed buffer in bit-reversed order. With
+x[i] the 8,192 samples of the symbol and β the window length, the symbol's
+8,832 output samples o[j] are:
+
+* e[j] = x[(j + 7,552) mod 8,192], so samples 0 to 639 are the cyclic prefix;
+* for j >= β, o[j] = e[j];
+* for j < β, o[j] = sat16((c[j]·e[j] + c[β - 1 - j]·p[j] + 2^14) >> 15), where c
+  is the window table and p[j] the stored suffix of the previous symbol, or 0
+  for the first symbol after an enable.
+
+While samples 640 to 894 leave (x[0] to x[254]), they are stored as the suffix
+p[0..254] for the next symbol, whatever β is, so a change of β at a boundary
+never meets a stale suffix. After a disable, the tail is
+t[j] = sat16((c[β - 1 - j]·p[j] + 2^14) >> 15) for j = 0 to β - 1. A
+saturation sets the sticky SATURATION bit.
+
+The window RAM is single-port, and a sample leaves every third cycle, so each
+sample has three RAM slots: the coefficient and suffix read for j, the
+mirrored coefficient read for β - 1 - j, and the suffix write or a register
+port access.
+
+Register port and crossing
+--------------------------
+
+The front end on ``reg_clk`` registers the port's inputs, loads the address,
+write flag and write data into hold registers when a transfer starts, and
+passes the request through a two-flop synchronizer to the core. The core
+performs the access, loads the read data into a hold register and returns
+the acknowledge through a two-flop synchronizer. The holds have no reset and
+are stable while the other side samples them, so the crossing paths get
+``set_max_delay`` of one ``clk`` period with ``set_false_path -hold``.
+
+Each reset asserts asynchronously and is released through a synchronizer in
+its own domain. Each also drives a synchronizer in the other domain, whose
+output is used as a synchronous level: the front end drops its request and
+holds ``reg_ack`` low while the core is in reset, and the core ignores the
+request and drops its acknowledge while the front end is in reset. Logic that
+drives SRAM inputs, clock-gate enables and register write strobes takes the
+core reset through a synchronizer that also synchronizes its assertion, so a
+write cycle that has started completes, and no SRAM input changes inside the
+macro's hold window. Each reset must be held for three ``reg_clk`` cycles
+(60 ns), which covers the two synchronizer stages of both domains and the
+completion of a started write.
+
+Unit interfaces
+---------------
+
+All unit signals are on ``clk`` (the units in gated domains on their gated
+copy of it). Every signal between units leaves a flip-flop. A request that a
+unit presents to a slice in cycle c is registered by the slice at the end of c,
+reaches the SRAM at the end of c + 1, and the read data, registered in the
+slice at the end of c + 2, is presented to the unit during cycle c + 3 (read
+latency 3). Lane buses carry lane l in bits [W·l + W - 1 : W·l].
+
+Host access ports (``u_regs`` to ``u_fft`` for the twiddle table, to ``u_ext``
+for the window table) use a request level and an acknowledge pulse. A request
+is accepted when it is high and the server is idle. The server raises the
+acknowledge for one cycle when the access completes, with the read data valid
+in that cycle, and does not accept again in that cycle. The requester lowers
+the request at the edge that samples the acknowledge.
+
+The sequencer holds a clock gate enabled while its request level
+(``tone_request``, ``twiddle_request``, ``window_request``) is high, so a
+requester may present its access once the gate is on (``gate_front_on`` for
+the tone tables).
+
+The port lists are those of ``rtl/dmt_tx.sv``. The table gives the meaning and
+timing of each internal signal.
+
+=========================  ==========  ================================================================
+Signal                     From, to    Meaning
+=========================  ==========  ================================================================
+tx_enable                  regs, seq   CTRL.ENABLE as accepted (level)
+running, waiting           seq, regs   live status
+boundary                   seq         one-cycle pulse in cycle 0 of every period while running
+buffer_role[2b+1:2b]       seq, banks  role of buffer b: 0 idle, 1 fill, 2 transform, 3 drain
+fill_buffer etc.           seq         index of the buffer in each role
+fill_go                    seq         pulse in cycle 0: start of fill (clear, grants, walk)
+fill_open                  seq         high from cycle 0 to cycle 25,344: framer words accepted
+fill_done                  mapper      pulse when the last bin of the fill has been written
+transform_go               seq         pulse in cycle 0 when the transform buffer is flagged
+transform_busy             fft         high from transform_go until the last write
+drain_go                   seq         pulse in cycle 0 when the drain buffer is flagged
+drain_stop                 seq         pulse at the boundary that disables: send the tail
+extension_busy             ext         high while a symbol or tail is being sent
+strobe_error               seq         pulse: STROBE event
+underrun, framing_error    trellis     pulses: UNDERRUN, FRAMING events
+fft_saturation             fft         pulse: SATURATION event
+extension_saturation       ext         pulse: SATURATION event
+sync_flag_seen             trellis     pulse: a sync word with its flag set has been taken
+active_table               regs        index of the active tone table
+active_pairs, active_words regs        P and W of the active table
+scale, window_length       regs        SCALE and WINDOW registers
+mapper_ready               mapper      high once the clear of the current fill is complete
+pair_*                     trellis     one pair a cycle while pair_valid: sync symbol, sync flag, last
+                                       pair, and for each tone index, bits, gain and value
+walk_en, walk_addr         trellis     read of the active tone table (read latency 3, rdata of the
+                                       active slice)
+tone_host_*                regs        access to the shadow tone table (the slice that is not active
+                                       serves it), read data in cycle c + 3
+map_a_*, map_b_*           mapper      bank writes, lane buses
+fft_a_*                    fft         bank reads on port A, lane buses
+fft_b_*                    fft         bank writes on port B, lane buses
+ext_a_*                    ext         bank reads on port A, lane buses
+bank_rdata                 banks       port A read data of buffer b lane l at [32(4b+l)+31 : 32(4b+l)]
+gate_*_on                  seq         clock-gate enables, set by reset and while slice_rst_n is low
+=========================  ==========  ================================================================
+
+Floorplan
+---------
+
+The core is about 3,545 by 2,365 um (1.5:1). The 16 macros take about 3.9 mm2
+and the cells about 0.55 mm2 after synthesis, so the design is macro bound
+and the logic bands are sparse. All macros stay in N or FS orientation,
+because their supply pins run on Metal4 and the grid crosses them with Metal5.
+All their signal pins are on the bottom edge.
+
+=================================  ==============================================  =========================
+Row (north to south)               Macros, west to east                            Orientation, pins facing
+=================================  ==============================================  =========================
+1, at the north edge less a 60 um  buffer 0 lanes 0 and 1, 200 um gap, twiddle,   N, south into band U
+pin band                           buffer 0 lanes 2 and 3
+band U, about 430 um               IFFT at the centre, register port under the gap
+2                                  buffer 1 lanes 0 and 1, 300 um spine, buffer 1  FS, north into band U
+                                   lanes 2 and 3
+3, 10 um below row 2               tone tables 0 and 1, spine, window RAM          N, south into band L
+band L, about 360 um               trellis and mapper at the west, extension at
+                                   the east
+4, at the south edge               buffer 2 lanes 0 to 3                           FS, north into band L
+=================================  ==============================================  =========================
+
+Rows 2 and 3 face each other with their top edges, where the Metal4 supply
+pins of both run to the edge, so they keep a 10 um gap under a placement
+blockage. The north pins come down through the gap in row 1. The west pins
+sit at band L's height next to the trellis, the east pins at band L's height
+next to the extension. Every macro has an interface slice along its pin edge.
+Paths that cross a strip run flop to flop, so a long route costs latency and
+never the SRAM's read window.
+
+Clocks and gating
+-----------------
+
+=========  ======================================  ===========================================
+Clock      Period                                  Domain
+=========  ======================================  ===========================================
+clk        9.435 ns (func), 40 ns (shift)          datapath, sequencer, core side of the
+                                                   register port
+reg_clk    20 ns (func), 40 ns (shift), async      register port front end
+=========  ======================================  ===========================================
+
+The clock enters at the north edge centre, and a trunk runs to the die centre,
+where the root-level gates sit.
+
+=============  ===================================================  ===========================================
+Gate           Sinks                                                On when
+=============  ===================================================  ===========================================
+front          trellis, mapper, tone-table slices and clock pins    from the cycle before a boundary until the
+                                                                    fill is done, or a tone table access
+fft            IFFT, twiddle slice and clock pin                    from the cycle before a boundary with a
+                                                                    flagged transform buffer until the transform
+                                                                    ends, or a twiddle access
+ext            extension, window slice and clock pin                while running or sending a tail, or a window
+                                                                    access
+buffer 0 to 2  that buffer's four banks (eight clock pins) and      while running and the buffer fills or is
+               slices                                               flagged
+none           sequencer, register port, reset synchronizers        always
+=============  ===================================================  ===========================================
+
+Every gate is on during reset, so that slice flops see their synchronous
+reset, and ``scan_en`` opens every gate.
+
+Budget at the slow corner: insertion delay at most 3.0 ns and skew at most
+0.6 ns over all sinks of a clock, macro pins included. The skew splits into
+at most 0.2 ns of macro advance and 0.4 ns of spread over the registers. The
+farthest sinks are about 3.8 mm of route from the north pin. We budget 0.8 ns
+for the trunk, 0.35 ns for the gate and 1.4 ns for the distribution below it
+(fanout 8 at most), which keeps 0.45 ns in hand.
+
+SRAM timing
+-----------
+
+At the slow corner the SRAMs give read data 7.4 to 7.7 ns after the clock,
+against a 9.435 ns period, which leaves about 0.9 ns with balanced clocks less
+setup and uncertainty. Every read-data bit is therefore captured by a slice
+flop with no logic between pin and flop. Input setup is negative (about
+-0.7 ns) and hold is large: 0.85 to 0.94 ns on the address and 0.95 to 1.06 ns
+on write data at the slow corner, 0.34 to 0.40 ns at the fast corner, and 0.43
+to 0.47 ns on the enables at slow. Inputs leave slice flops (clock to Q about
+0.38 ns), and each address, data, mask and enable pin gets a delay cell in
+the slice, sized so that hold also holds with stepping B's 60 ps uncertainty.
+
+Hold budget at slow for a data pin: 1.06 ns + 0.06 ns uncertainty - 0.38 ns
+clock to Q - 0.2 ns macro clock advance gives about 0.94 ns to add, which one
+``sg13g2_dlygate4sd3_1`` covers. There are 1,270 address, data and mask pins
+(12 x 90 on the buffers less their enables, 2 x 77 on the tone tables, 45 on
+the twiddle and 75 on the window table, enables aside) and 84 enable pins. We
+budget 1,270 ``sg13g2_dlygate4sd3_1`` and 84 ``sg13g2_dlygate4sd1_1``, about
+22,000 um2, 4% of the cell area, inside the 10% hold-buffer cap. If hold
+repair passes 7% of the cell area, the fallback is falling-edge input
+registers at the macros.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 straps running east-west and TopMetal1
+straps running north-south, with the block's supply pins on TopMetal1.
+TopMetal2 is left to the chip. Metal5 straps cross every SRAM to reach its
+Metal4 supply pins. Sign-off feeds the grid at the crossings of our TopMetal1
+straps with an assumed chip TopMetal2 pitch, because feeding every strap along
+its length shows almost no drop. The static drop limit is 2% of the supply on
+each rail, which the chip may not share further with this block.
+
+Test
+----
+
+Scan replaces every flop. There are eight chains on ``clk`` and one on
+``reg_clk``, stitched by placement, with no chain ending on a synchronizer's
+first stage. ``test_mode`` routes each reset straight from its pin past its
+synchronizer, and ``scan_en`` opens every clock gate. Shift runs both clocks
+at 25 MHz. The SRAMs are not scanned, and their BIST ports are tied off.
+
+Sizes
+-----
+
+==========================  ===================================================================
+Item                        Derivation
+==========================  ===================================================================
+Core                        3,545 x 2,365 um = 8.38 mm2, 1.5:1
+Starting utilization        (3.9 mm2 macros + 0.55 mm2 cells) / 8.38 mm2 = 53%
+Instances                   about 30,000 estimated, two complex multipliers in the IFFT
+Hold cells                  1,354 delay cells, about 22,000 um2, 4% of cell area (cap 10%)
+Clock insertion             0.8 trunk + 0.35 gate + 1.4 distribution = 2.55 ns of 3.0 ns
+Clock skew                  0.2 macro advance + 0.4 register spread = 0.6 ns
+SRAM read window            9.435 - 7.7 ns access - 0.3 uncertainty - setup, about 0.9 ns
+Latency                     2 x 26,496 + 32 = 53,024 cycles
+Transform                   2,048 + 12 x 1,024 + 13 drains = about 14,600 of 26,496 cycles
+Fill                        512 clear + 1,024 pairs + pipeline, by cycle 26,400 at the latest
+==========================  ===================================================================
