@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
 import math
+import os
 import sys
 from collections import namedtuple
 
-import numpy as np
+# Cap the numerical libraries at two threads before NumPy loads them.
+for _variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(_variable, "2")
+
+import numpy as np  # noqa: E402
 
 BINS = 4096
 SAMPLES = 8192
@@ -218,6 +223,11 @@ def bit_reverse(values, width):
     return result
 
 
+def sample_address(i):
+    """Buffer address of sample i after the transform, and the half that holds it (0 for I)."""
+    return int(bit_reverse(i >> 1, 12)), i & 1
+
+
 def buffer_samples(buffer):
     """Samples x[0..8191] from a transformed buffer, which holds z[bitrev12(a)] at address a."""
     z = _as_bins(buffer)[bit_reverse(np.arange(BINS), 12)]
@@ -265,7 +275,7 @@ def unpack_pair(word):
 
 
 def as_pair(pair):
-    return unpack_pair(pair) if isinstance(pair, int) else Pair(*pair)
+    return unpack_pair(int(pair)) if isinstance(pair, (int, np.integer)) else Pair(*(int(field) for field in pair))
 
 
 def pair_class(pair):
