@@ -14,6 +14,13 @@ CHECK_WINDOW = 128
 # 13 rounding passes add about 1.3 LSB rms, which gives about 66 dB. A 60 dB floor keeps 6 dB for
 # other seeds and fails on any lost bit above the bottom five, a wrong twiddle or a wrong sign.
 SQNR_FLOOR_DB = 60.0
+TONE_BINS = (1, 2, 1023, 1024, 1025, 2047, 2048, 2049, 3072, 4095)
+
+
+def _check_table(fault):
+    if fault == "twiddle-shift":
+        return [model.twiddle_entry(a) for a in range(model.TWIDDLE_ENTRIES)]
+    return model.twiddle_table()
 
 
 # FAULTS
@@ -60,10 +67,32 @@ def _rectangle_constellation():
     model.constellation = rectangle
 
 
+def _wrong_split_corner():
+    correct = model.split_stage
+
+    def split(bins, scale_bit, table):
+        result, saturated = correct(bins, scale_bit, table)
+        result[model.BINS // 2, 1] *= -1
+        return result, saturated
+
+    model.split_stage = split
+
+
+def _late_suffix():
+    correct = model.Extension._previous
+
+    def late(self, beta):
+        return np.roll(correct(self, beta), 1)
+
+    model.Extension._previous = late
+
+
 FAULTS = {
     "bank-code": ("bank codes 1, 2, 3 repeating", _wrong_bank_codes),
     "schedule": ("radix-2 zero bits inserted one place too high", _wrong_schedule),
     "twiddle-shift": ("twiddle table holding k = 0 to 1,023", None),
+    "split-corner": ("Z[2048] without the conjugate", _wrong_split_corner),
+    "overlap": ("previous suffix one sample late", _late_suffix),
     "termination": ("u2 = S2 at pair P - 1", _wrong_termination),
     "cross": ("odd constellations left rectangular", _rectangle_constellation),
     "scale": ("SCALE 0 on the full-load symbol", None),
@@ -108,17 +137,14 @@ def check_banks(fault):
     if len(places) != model.BINS:
         problems.append(f"bank_word maps 4096 addresses onto {len(places)} places")
 
-    summary = f"{sum(cycles)} cycles over 13 passes, k and 4096 - k apart for k = 1 to 2047"
+    summary = f"{sum(cycles)} cycles over 13 passes, bins k and 4096 - k for k = 1 to 2047"
     return problems, summary
 
 
 # DR-6 TWIDDLES
 def check_twiddles(fault):
     problems = []
-    if fault == "twiddle-shift":
-        table = [model.twiddle_entry(a) for a in range(model.TWIDDLE_ENTRIES)]
-    else:
-        table = model.twiddle_table()
+    table = _check_table(fault)
 
     # Nearest-integer rounding is only unambiguous away from ties, so the reference checks that
     # no angle comes within 1e-6 of one.
@@ -161,19 +187,30 @@ def check_twiddles(fault):
         if np.any(product[0] != exact.real) or np.any(product[1] != exact.imag):
             problems.append(f"bypass product at quadrant {quadrant} is not exact")
 
-    # One tone at the octant end, large and shifted once, so one table step of angle error
-    # shows as about 20 LSB.
-    bins = np.zeros((model.BINS, 2), dtype=np.int64)
-    bins[1024] = (20000, -15000)
-    x, saturated = model.transform(bins, 1, table)
-    tone_error = np.max(np.abs(x - model.float_reference(bins, 1)))
-    if saturated:
-        problems.append("tone at bin 1024 saturates")
-    if tone_error > 2:
-        problems.append(f"tone at bin 1024 is {tone_error:.1f} LSB from the float transform")
-
-    summary = f"8192 angles, closest rounding tie {closest_tie:.1e}, tone at bin 1024 within {tone_error:.2f} LSB"
+    summary = f"8192 angles, closest rounding tie {closest_tie:.1e}"
     return problems, summary
+
+
+# SINGLE TONES
+def check_tones(fault):
+    problems = []
+    table = _check_table(fault)
+    worst = 0.0
+
+    # Each tone is large and shifted once only. Bins 1024, 2048 and 3072 meet exact twiddles after
+    # the split, so one table step of angle error shows there as about 20 LSB against a 2 LSB bound.
+    # Other bins pass 13 multiplier roundings of up to 1 LSB each.
+    for k in TONE_BINS:
+        bound = 2 if k % 1024 == 0 else 13
+        bins = np.zeros((model.BINS, 2), dtype=np.int64)
+        bins[k] = (20000, -15000)
+        x, saturated = model.transform(bins, 1, table)
+        error = float(np.max(np.abs(x - model.float_reference(bins, 1))))
+        worst = max(worst, error)
+        if saturated or error > bound:
+            problems.append(f"tone at bin {k}: {error:.2f} LSB from the float transform"
+                            + (", saturated" if saturated else ""))
+    return problems, f"bins {', '.join(map(str, TONE_BINS))} worst {worst:.2f} LSB against the float transform"
 
 
 # TRELLIS
@@ -261,7 +298,85 @@ def check_constellation(fault):
 
     if largest_bin > 32767:
         problems.append(f"a bin reaches {largest_bin} at gain 4095")
-    return problems, f"b = 1 to 15, largest bin {largest_bin} at gain 4095"
+    return problems, f"b = 1 to 15, largest bin at gain 4095 is {largest_bin}"
+
+
+# TRANSMITTER SEQUENCE
+def overlap_problems(name, samples, previous, beta, c):
+    """Checks a symbol against its own body and the previous symbol's samples 640 to 894."""
+    problems = []
+    j = np.arange(beta)
+    body = samples[model.SAMPLES + j]
+    expected, _ = model.saturate((c[j] * body + c[beta - 1 - j] * previous[j] + (1 << 14)) >> 15)
+    if np.any(samples[:beta] != expected):
+        problems.append(f"{name}: window overlap differs at {np.count_nonzero(samples[:beta] != expected)} samples")
+    prefix = np.arange(beta, model.EXTENSION_LENGTH)
+    if np.any(samples[prefix] != samples[model.SAMPLES + prefix]):
+        problems.append(f"{name}: cyclic prefix differs from the symbol end")
+    return problems
+
+
+def check_sequence(fault):
+    problems = []
+    rng = np.random.default_rng(29)
+    beta = 96
+    c = np.asarray(model.window_coefficients(beta), dtype=np.int64)
+    transmitter = model.Transmitter(coefficients=c.tolist(), scale=CHECK_SCALE, window=beta)
+    first = random_table(rng, 200, tail_coded=True)
+    second = random_table(rng, 120, tail_coded=True)
+    transmitter.set_shadow(first)
+    transmitter.swap()
+    transmitter.set_shadow(second)
+    transmitter.clear_status(0x7F)
+    transmitter.enable()
+
+    # symbols and the expected table after each
+    outputs = []
+    outputs.append(("data", transmitter.data_symbol(random_words(rng, transmitter.words_count[transmitter.active]))))
+    outputs.append(("sync 0", transmitter.sync_symbol(0)))
+    transmitter.arm_swap()
+    outputs.append(("armed sync 0", transmitter.sync_symbol(0)))
+    if transmitter.active_pairs() != first or not transmitter.armed:
+        problems.append("a sync symbol with flag 0 changed the table or the armed state")
+    outputs.append(("armed sync 1", transmitter.sync_symbol(1)))
+    if transmitter.active_pairs() != second or transmitter.armed or not transmitter.status() >> 6 & 1:
+        problems.append("a sync symbol with flag 1 did not take the armed swap")
+    if transmitter.underrun:
+        problems.append("UNDERRUN set with every word delivered")
+    short_words = random_words(rng, transmitter.words_count[transmitter.active] - 1)
+    outputs.append(("short data", transmitter.data_symbol(short_words)))
+    if not transmitter.status() >> 1 & 1:
+        problems.append("a short symbol did not set UNDERRUN")
+    tail = transmitter.disable_tail()
+
+    # overlap chain from zero after the enable
+    previous = np.zeros(model.SUFFIX_LENGTH, dtype=np.int64)
+    for name, samples in outputs:
+        problems += overlap_problems(name, samples, previous, beta, c)
+        previous = samples[model.EXTENSION_LENGTH:model.EXTENSION_LENGTH + model.SUFFIX_LENGTH]
+    j = np.arange(beta)
+    expected_tail, _ = model.saturate((c[beta - 1 - j] * previous[j] + (1 << 14)) >> 15)
+    if len(tail) != beta or np.any(tail != expected_tail):
+        problems.append("the tail is not the falling window times the last suffix")
+
+    # sync pattern
+    plain = model.map_symbol(first, sync_flag=0)
+    flagged = model.map_symbol(first, sync_flag=1)
+    if np.any(flagged != -plain):
+        problems.append("the flagged sync pattern is not the negated pattern")
+    for pair in first:
+        for index, gain in ((pair.x_index, pair.x_gain), (pair.y_index, pair.y_gain)):
+            if np.any(np.abs(plain[index]) != 4 * gain):
+                problems.append(f"sync bin {index} is {plain[index].tolist()} with gain {gain}")
+                break
+
+    # missing words are zero
+    padded = short_words + [0]
+    if model.encode_data_symbol(second, short_words, len(padded)) != model.encode_data_symbol(second, padded, len(padded)):
+        problems.append("missing words are not taken as zero")
+    if transmitter.saturation:
+        problems.append("SATURATION set")
+    return problems, f"{len(outputs)} symbols and a {len(tail)}-sample tail, WINDOW {beta}"
 
 
 # SQNR
@@ -279,9 +394,8 @@ def check_sqnr(fault):
     problems = []
     rng = np.random.default_rng(17)
     scale = 0 if fault == "scale" else CHECK_SCALE
-    table = [model.twiddle_entry(a) for a in range(1024)] if fault == "twiddle-shift" else None
     coefficients = model.window_coefficients(CHECK_WINDOW)
-    transmitter = model.Transmitter(twiddles=table, coefficients=coefficients, scale=scale, window=CHECK_WINDOW)
+    transmitter = model.Transmitter(twiddles=_check_table(fault), coefficients=coefficients, scale=scale, window=CHECK_WINDOW)
     pairs = random_table(rng, model.TABLE_PAIRS, one_bit=16, tail_coded=True)
     transmitter.set_shadow(pairs)
     transmitter.swap()
@@ -311,8 +425,10 @@ def check_sqnr(fault):
 CHECKS = [
     ("DR-2 banks", check_banks),
     ("DR-6 twiddles", check_twiddles),
+    ("single tones", check_tones),
     ("trellis termination", check_termination),
     ("constellation and gain", check_constellation),
+    ("transmitter sequence", check_sequence),
     ("SQNR", check_sqnr),
 ]
 

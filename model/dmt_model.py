@@ -68,8 +68,7 @@ def twiddle_word(a):
 
 
 def _table_array(table):
-    array = np.asarray(table, dtype=np.int64).reshape(TWIDDLE_ENTRIES, 2)
-    return array
+    return np.asarray(table, dtype=np.int64).reshape(TWIDDLE_ENTRIES, 2)
 
 
 def twiddle_arrays(m, table):
@@ -578,6 +577,14 @@ class Transmitter:
         self.saturation = self.saturation or self.extension.last_saturated
         self.extension.reset()
         return samples
+
+    def clear_status(self, bits):
+        if bits >> 1 & 1:
+            self.underrun = False
+        if bits >> 3 & 1:
+            self.saturation = False
+        if bits >> 6 & 1:
+            self.swap_done = False
 
     def status(self):
         return (self.underrun << 1 | self.saturation << 3 | self.swap_done << 6
