@@ -373,8 +373,8 @@ def trellis_walk(pairs, words, word_count):
 def encode_data_symbol(pairs, words, word_count):
     pairs = [as_pair(pair) for pair in pairs]
     values, state, _ = trellis_walk(pairs, words, word_count)
-    if len(pairs) >= 2 and all(pair_class(pair) == "coded" for pair in pairs[-2:]):
-        assert state == 0, f"trellis ends in state {state}"
+    if len(pairs) >= 2 and all(pair_class(pair) == "coded" for pair in pairs[-2:]) and state != 0:
+        raise AssertionError(f"trellis ends in state {state}")
     return values
 
 
@@ -517,11 +517,13 @@ class Transmitter:
         self.words_count = [0, 0]
         self.active = 0
         self.armed = False
+        self.running = False
         self.table_ready = False
         self.extension = Extension()
         self.saturation = False
         self.underrun = False
         self.swap_done = False
+        self.shadow_refused = False
 
     @property
     def shadow(self):
@@ -531,6 +533,9 @@ class Transmitter:
         return self.tables[self.active][:self.pairs_count[self.active]]
 
     def set_shadow(self, pairs, word_count=None):
+        if self.armed:
+            self.shadow_refused = True
+            return
         pairs = [as_pair(pair) for pair in pairs]
         table = self.tables[self.shadow]
         table[:len(pairs)] = pairs
@@ -544,9 +549,13 @@ class Transmitter:
         self.swap_done = True
 
     def arm_swap(self):
-        self.armed = True
+        if self.running:
+            self.armed = True
+        else:
+            self.swap()
 
     def enable(self):
+        self.running = True
         self.extension.reset()
 
     def _send(self, bins):
@@ -570,7 +579,10 @@ class Transmitter:
         return samples
 
     def disable_tail(self):
-        """Tail after a disable, empty when no symbol has been drained since the enable."""
+        """Tail after a disable, empty when no symbol has been drained since the enable. Symbols still
+        in fill or transform at the disabling boundary never leave, so call it after the last symbol
+        that did leave and feed the model no others."""
+        self.running = False
         if not self.extension.suffix_valid:
             return np.zeros(0, dtype=np.int64)
         samples = self.extension.tail(self.window, self.coefficients)
@@ -583,11 +595,14 @@ class Transmitter:
             self.underrun = False
         if bits >> 3 & 1:
             self.saturation = False
+        if bits >> 4 & 1:
+            self.shadow_refused = False
         if bits >> 6 & 1:
             self.swap_done = False
 
     def status(self):
-        return (self.underrun << 1 | self.saturation << 3 | self.swap_done << 6
+        return (self.underrun << 1 | self.saturation << 3 | self.shadow_refused << 4 | self.swap_done << 6
+                | self.running << 8
                 | self.armed << 10 | self.table_ready << 11)
 
 
