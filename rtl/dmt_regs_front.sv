@@ -1,0 +1,86 @@
+// Register port front end on reg_clk.
+module dmt_regs_front (
+  input  logic        reg_clk,
+  input  logic        front_rst_n,
+  input  logic        core_rst_in_front_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [13:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        front_req,
+  output logic        hold_write,
+  output logic [13:0] hold_addr,
+  output logic [31:0] hold_wdata,
+  input  logic        core_ack,
+  input  logic [31:0] read_hold
+);
+
+  // PIN REGISTERS
+  logic        req_pin;
+  logic        write_pin;
+  logic [13:0] addr_pin;
+  logic [31:0] wdata_pin;
+
+  always_ff @(posedge reg_clk or negedge front_rst_n) begin
+    if (!front_rst_n) begin
+      req_pin <= 1'b0;
+    end else begin
+      req_pin <= reg_req;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    write_pin <= reg_write;
+    addr_pin <= reg_addr;
+    wdata_pin <= reg_wdata;
+  end
+
+  // ACKNOWLEDGE SYNCHRONIZER
+  logic ack_sync;
+
+  dmt_sync u_sync_ack (
+    .clk (reg_clk),
+    .d   (core_ack),
+    .q   (ack_sync)
+  );
+
+  // HANDSHAKE
+  // A transfer starts only once the core has dropped the previous acknowledge. While the core is
+  // in reset the request is dropped unanswered, and an access that was already acknowledged
+  // waits for reg_req to fall so that it is never repeated.
+  logic served;   // acknowledged, waiting for reg_req to fall
+  logic start;
+  logic complete;
+
+  assign start = req_pin & ~front_req & ~served & ~ack_sync & core_rst_in_front_n;
+  assign complete = front_req & ack_sync & core_rst_in_front_n;
+
+  always_ff @(posedge reg_clk or negedge front_rst_n) begin
+    if (!front_rst_n) begin
+      front_req <= 1'b0;
+      served <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      front_req <= start | (front_req & ~ack_sync & core_rst_in_front_n);
+      served <= complete | (served & req_pin);
+      reg_ack <= complete | (reg_ack & req_pin & core_rst_in_front_n);
+      if (complete) begin
+        reg_rdata <= read_hold;
+      end
+    end
+  end
+
+  // HOLD REGISTERS
+  // No reset: the core samples them while a reset of this side may be asserted.
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      hold_write <= write_pin;
+      hold_addr <= addr_pin;
+      hold_wdata <= wdata_pin;
+    end
+  end
+
+endmodule
