@@ -292,8 +292,9 @@ module dmt_ext_tb;
   assign clk_ext = clk && gate_latch;
 
   // HOST PORT
+  // Nothing is judged before the reset has acted.
   always @(posedge clk) begin
-    if (host_ack) begin
+    if (rst_n && host_ack) begin
       if (!host_request) begin
         host_errors++;
         $display("error: acknowledge without a request at cycle %0d", cycle);
@@ -329,7 +330,7 @@ module dmt_ext_tb;
   int sessions = 0;
 
   always @(posedge clk) begin
-    if (smp_valid) begin
+    if (rst_n && smp_valid) begin
       if (cycle - last_sample != 3) begin
         if (session_go < 0) begin
           timing_errors++;
