@@ -140,7 +140,7 @@ module dmt_ext
   logic [11:0] bin_address;
   logic [1:0]  lane;
   logic [9:0]  read_address;
-  logic [11:0] return_select;    // one-hot over buffer and lane
+  logic [3:0]  return_slot;      // buffer and lane of the word in flight
 
   assign word_index = sample_count[12:1] + FIRST_WORD;
 
@@ -163,7 +163,7 @@ module dmt_ext
   always_ff @(posedge clk) begin
     if (bank_read) begin
       read_address <= bin_address[11:2];
-      return_select <= 12'b1 << {drain_buffer, lane};
+      return_slot <= {drain_buffer, lane};
     end
   end
 
@@ -211,8 +211,8 @@ module dmt_ext
 
   always_comb begin
     selected_word = '0;
-    for (int slice = 0; slice < 12; slice++) begin
-      selected_word = selected_word | (bank_rdata[32 * slice +: 32] & {32{return_select[slice]}});
+    for (int slot = 0; slot < 12; slot++) begin
+      selected_word = selected_word | (bank_rdata[32 * slot +: 32] & {32{return_slot == 4'(slot)}});
     end
   end
 
