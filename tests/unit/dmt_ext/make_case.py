@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import dmt_model as model  # noqa: E402
 
 PERIOD = 26496
+FIRST_SAMPLE_DELAY = 11   # cycles from drain_go to the first smp_valid, used to cut a stream at a reset
 SESSION_GAP = 3000
 HOST_SPACING = 12
 
@@ -128,7 +129,7 @@ class Case:
                     changes.append((sample, address, value))
             if reset_at is not None and index == len(betas) - 1:
                 self.symbol(buffer, beta)
-                kept = len(self.expected) - model.SYMBOL_SAMPLES + (reset_at - 11) // 3 + 1
+                kept = len(self.expected) - model.SYMBOL_SAMPLES + (reset_at - FIRST_SAMPLE_DELAY) // 3 + 1
                 del self.expected[kept:]
                 self.event(go + reset_at, RESET, 5)
                 self.extension.reset()

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Unit bench of dmt_ext and dmt_window_port against the Python model, for two seeds.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
