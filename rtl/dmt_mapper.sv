@@ -234,18 +234,14 @@ module dmt_mapper
   end
 
   // PRODUCT STAGE
-  // Each coordinate times the 12-bit gain is split over the two gain halves, and the halves
-  // are added in the next stage.
   logic        product_valid;
   logic        product_last;
   logic        product_write [TONES];
   logic [1:0]  product_lane [TONES];
   logic [9:0]  product_word [TONES];
   logic [2:0]  product_shift [TONES];
-  logic signed [15:0] product_i_low [TONES];
-  logic signed [15:0] product_i_high [TONES];
-  logic signed [15:0] product_q_low [TONES];
-  logic signed [15:0] product_q_high [TONES];
+  logic signed [20:0] product_i [TONES];
+  logic signed [20:0] product_q [TONES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,10 +259,8 @@ module dmt_mapper
         product_lane[tone] <= point_lane[tone];
         product_word[tone] <= point_word[tone];
         product_shift[tone] <= point_shift[tone];
-        product_i_low[tone] <= $signed(point_i[tone]) * $signed({1'b0, point_gain[tone][5:0]});
-        product_i_high[tone] <= $signed(point_i[tone]) * $signed({1'b0, point_gain[tone][11:6]});
-        product_q_low[tone] <= $signed(point_q[tone]) * $signed({1'b0, point_gain[tone][5:0]});
-        product_q_high[tone] <= $signed(point_q[tone]) * $signed({1'b0, point_gain[tone][11:6]});
+        product_i[tone] <= $signed(point_i[tone]) * $signed({1'b0, point_gain[tone]});
+        product_q[tone] <= $signed(point_q[tone]) * $signed({1'b0, point_gain[tone]});
       end
     end
   end
@@ -281,17 +275,15 @@ module dmt_mapper
   logic [9:0]  bin_word [TONES];
   logic [31:0] bin_data [TONES];
 
-  logic signed [23:0] scaled_i [TONES];
-  logic signed [23:0] scaled_q [TONES];
-  logic [23:0]        rounding [TONES];
+  logic signed [22:0] scaled_i [TONES];
+  logic signed [22:0] scaled_q [TONES];
+  logic [22:0]        rounding [TONES];
 
   always_comb begin
     for (int tone = 0; tone < TONES; tone++) begin
-      rounding[tone] = (product_shift[tone] == 3'd0) ? 24'd0 : 24'd1 << (product_shift[tone] - 3'd1);
-      scaled_i[tone] = ((24'(product_i_high[tone]) <<< 8) + (24'(product_i_low[tone]) <<< 2)
-                        + $signed(rounding[tone])) >>> product_shift[tone];
-      scaled_q[tone] = ((24'(product_q_high[tone]) <<< 8) + (24'(product_q_low[tone]) <<< 2)
-                        + $signed(rounding[tone])) >>> product_shift[tone];
+      rounding[tone] = (product_shift[tone] == 3'd0) ? 23'd0 : 23'd1 << (product_shift[tone] - 3'd1);
+      scaled_i[tone] = ((23'(product_i[tone]) <<< 2) + $signed(rounding[tone])) >>> product_shift[tone];
+      scaled_q[tone] = ((23'(product_q[tone]) <<< 2) + $signed(rounding[tone])) >>> product_shift[tone];
     end
   end
 

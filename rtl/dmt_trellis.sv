@@ -340,17 +340,16 @@ module dmt_trellis
     end
   end
 
+  // Captured every cycle to keep take off these enables, and qualified by extract_valid.
   always_ff @(posedge clk) begin
-    if (take) begin
-      extract_fields <= head_fields;
-      extract_coded <= head_coded;
-      extract_one_bit <= head_one_bit;
-      extract_last <= head_last;
-      if (head_final || head_penultimate) begin
-        extract_u <= {window[26:0], u2, u1, state[0]};
-      end else begin
-        extract_u <= {window[28:0], state[0]};
-      end
+    extract_fields <= head_fields;
+    extract_coded <= head_coded;
+    extract_one_bit <= head_one_bit;
+    extract_last <= head_last;
+    if (head_final || head_penultimate) begin
+      extract_u <= {window[26:0], u2, u1, state[0]};
+    end else begin
+      extract_u <= {window[28:0], state[0]};
     end
   end
 

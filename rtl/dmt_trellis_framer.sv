@@ -248,36 +248,36 @@ module dmt_trellis_framer
   end
 
   // WORD QUEUE
+  // A ring with read and write pointers, so a pop from the gearbox loop moves only the read
+  // pointer and never the stored words.
   logic [31:0] queue_data [QUEUE_DEPTH];
+  logic [1:0]  queue_read;
+  logic [1:0]  queue_write;
   logic [2:0]  queue_count;
-  logic [2:0]  queue_after_pop;
-
-  assign queue_after_pop = queue_count - {2'b00, queue_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      queue_read <= '0;
+      queue_write <= '0;
       queue_count <= '0;
     end else if (fill_go) begin
+      queue_read <= '0;
+      queue_write <= '0;
       queue_count <= '0;
     end else begin
-      queue_count <= queue_after_pop + {2'b00, push_word};
+      queue_read <= queue_read + {1'b0, queue_pop};
+      queue_write <= queue_write + {1'b0, push_word};
+      queue_count <= queue_count + {2'b00, push_word} - {2'b00, queue_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE_DEPTH - 1; entry++) begin
-      if (push_word && (queue_after_pop == 3'(entry))) begin
-        queue_data[entry] <= word_data;
-      end else if (queue_pop) begin
-        queue_data[entry] <= queue_data[entry + 1];
-      end
-    end
-    if (push_word && (queue_after_pop == 3'(QUEUE_DEPTH - 1))) begin
-      queue_data[QUEUE_DEPTH - 1] <= word_data;
+    if (push_word) begin
+      queue_data[queue_write] <= word_data;
     end
   end
 
-  assign queue_head = queue_data[0];
+  assign queue_head = queue_data[queue_read];
   assign queue_empty = (queue_count == 3'd0);
   assign supply_done = (phase != PHASE_DATA) && queue_empty;
 
@@ -328,7 +328,7 @@ module dmt_trellis_framer
     end else begin
       assert (!(replay && captured_valid && granted));
       assert (!(hold_word && (held_after_pop == 2'(HELD_DEPTH))));
-      assert (!(push_word && (queue_after_pop == 3'(QUEUE_DEPTH))));
+      assert (!(push_word && !queue_pop && (queue_count == 3'(QUEUE_DEPTH))));
       assert (!(queue_pop && queue_empty));
     end
   end
