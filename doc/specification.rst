@@ -170,7 +170,7 @@ Constellation. A b-bit value v gives the odd-integer point (x, y):
 Gain. With g the tone's 12-bit gain and e = ceil(b/2), the bin is
 (I, Q) = (x·g·2^(3-e), y·g·2^(3-e)). For e > 3 this is an arithmetic right
 shift by e - 3 after adding 2^(e-4) (round half up). No bin exceeds 16 bits
-for any b and g (largest 32,502 at b = 14).
+for any b and g (largest 32,504 at b = 14).
 
 Sync symbol. Every tone slot of pairs 0 to P - 1 with a nonzero index gets a
 4-QAM point, whatever its bit count. Slot t (t = 2p for tone x of pair p,

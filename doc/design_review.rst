@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. Each finding below was shown
+with a concrete failing case. DR-1 to DR-10 came from the first round and
+changed the plan before the specification was written. DR-11 to DR-16 came
+from a second reading of the plan and are settled in the specification and
+the interface note.
+
+The "Covered by" column names the test, check or run that must show the
+finding fixed. A name in ``tb`` is a run of the top-level testbench
+(``+test=NAME``). Where that run or check has not yet passed on the design,
+the README lists it as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - SRAM input hold is 0.85 to 1.06 ns at the slow corner. A slice flop with
+       0.38 ns clock to Q and a 0.35 ns macro clock advance misses by up to
+       0.34 ns on about 1,270 pins, and closing it by clock advance alone
+       needs 0.75 ns, more than the skew target.
+     - serious
+     - A delay cell on every address, data, mask and enable pin in the slice,
+       sized for 60 ps hold uncertainty (about 22,000 um2, 4% of cells).
+       Macro clock advance capped at 0.2 ns. Falling-edge input registers if
+       hold repair passes 7%.
+     - Slow and fast hold to every macro input after the clock tree, sign-off
+       timing for both steppings, hold-buffer area script.
+   * - DR-2
+     - Serving split butterflies k and 2,048 - k from one twiddle read touches
+       four bins that no XOR bank code separates (k = 256 with codes 1, 2, 3
+       repeating lands in banks 3, 3, 0, 0).
+     - serious
+     - One split butterfly a cycle (2,048 cycles), with the code 1, 2, 1, 3, 2,
+       1, 3, 2, 1, 3, 2, 3 that also separates k and 4,096 - k. Transform about
+       14,600 cycles.
+     - ``model check`` enumerates the address generator over all 13 passes.
+       RTL assertions in the IFFT lane routing and the bank ports, on in every
+       bench run.
+   * - DR-3
+     - A registered ``frm_ready`` decided before the word is seen takes the
+       next symbol's first word into the current fill, which either delays
+       that symbol by a period or shifts all its bits.
+     - serious
+     - Grants against the per-symbol word count W: one word, inspect it, then
+       W - 1 more. Pad bits are dropped, and an out-of-place first word sets
+       FRAMING.
+     - ``tb`` workload and grant runs with ``frm_valid`` held high, W not a
+       multiple of 32 and sync symbols mixed in, latency checked for every
+       symbol.
+   * - DR-4
+     - A swap request near a boundary takes effect one period earlier or later
+       depending on synchronizer resolution, so the walk uses the wrong table
+       and a shadow write can land in the table that has just become active.
+     - serious
+     - A register write only arms the swap. It takes effect after a sync
+       symbol whose flag is set while armed. Shadow writes while armed are
+       refused with SHADOW_REFUSED.
+     - ``tb`` swap run: the request at each ``reg_clk`` phase across ten
+       cycles around a boundary, then a shadow write, all samples of three
+       symbols compared.
+   * - DR-5
+     - ``rst_n`` alone during a read whose acknowledge is already crossing
+       gives the host an acknowledged zero. ``reg_rst_n`` alone during a write
+       clears the holds while the core samples them, so the core writes a
+       mixed address.
+     - serious
+     - Each reset also drives a synchronizer in the other domain. The front
+       end holds ``reg_ack`` low while the core is in reset, and the core
+       ignores requests while the front end is in reset. Holds load only at
+       the start of a transfer and have no reset. Minimum reset 60 ns.
+     - ``tb`` reset runs: each reset alone at 60 ns at every cycle of a read
+       and a write, both together, an access in the first cycle after each.
+   * - DR-6
+     - A table of k = 0 to 1,023 has no entry for π/4, and 2,046 butterflies a
+       symbol multiply by 1 or j in place of the octant end point. 1.0 has no
+       16-bit code.
+     - moderate
+     - The table holds k = 1 to 1,024 (address a holds k = a + 1), and k = 0 is
+       an exact bypass.
+     - ``model check`` over all 8,192 angles. ``tb`` tones run with one tone at
+       bin 1,024.
+   * - DR-7
+     - After enable, the buffers in the transform and drain roles hold
+       power-on data, whose suffix is added to the first real symbol and
+       whose transform can set SATURATION.
+     - moderate
+     - A flag per buffer that it holds a symbol, and a suffix-valid bit.
+       Transform, drain, suffix store, sticky bits and buffer gates act only
+       on flagged buffers.
+     - ``tb`` enable run (first symbols after enable and re-enable). Gate-level
+       runs from random and all-ones memory fills.
+   * - DR-8
+     - With three multipliers the radix-4 output is in base-4 digit-reversed
+       order, which a bit-reversed drain reads wrongly.
+     - moderate
+     - The drain order follows the radix.
+     - Not built: ``FFT_MULTIPLIERS`` is 2, so no radix-4 engine exists.
+   * - DR-9
+     - Rows 2 and 3 face each other with the top edges that carry both
+       macros' Metal4 supply pins. Abutted, VDD and VSS pins short.
+     - moderate
+     - A 10 um gap under a placement blockage, with band heights restated.
+     - Floorplan check in CI (gap between facing edges). Sign-off routing
+       shorts and DRC.
+   * - DR-10
+     - A 0.35 ns macro advance plus 0.27 to 0.35 ns of register spread exceeds
+       the 0.6 ns skew target. The insertion margin is nearer 0.45 ns.
+     - moderate
+     - Macro advance at most 0.2 ns, register spread at most 0.4 ns, budget
+       restated.
+     - Skew and insertion script from per-pin arrivals after the tree and after
+       routing.
+   * - DR-11
+     - A framer stall underruns symbol n after 60 of 100 words. The next fill
+       takes the leftover 40 words as a new symbol, and every later symbol is
+       shifted, sync words included.
+     - serious
+     - At each fill start, words without ``frm_sof`` are taken and discarded
+       (FRAMING) until a first word arrives. A ``frm_sof`` word that arrives
+       mid-symbol ends that symbol and is kept as the next symbol's first
+       word.
+     - ``tb`` errors run (stall, then realignment on the next symbol, and a
+       mid-symbol first word).
+   * - DR-12
+     - After power-on both tone tables hold random data and only the shadow
+       can be written, so the first symbols after enable use a random table
+       until a flagged sync symbol.
+     - serious
+     - While the transmitter is disabled an armed swap takes effect at once.
+       ENABLE is refused until a table has been made active since reset.
+     - ``tb`` enable run (ENABLE_REFUSED, then swap while disabled and enable).
+   * - DR-13
+     - An asynchronous reset assertion in the middle of a ``clk`` cycle can
+       load part of a register write, or clear an SRAM enable inside the
+       macro's hold window.
+     - moderate
+     - Logic that drives SRAM inputs, clock-gate enables and register write
+       strobes takes a reset whose assertion is synchronized, so a started
+       write completes. The request from a front end in reset is seen
+       through a synchronizer as a level.
+     - ``tb`` reset runs compare every register and table word after each cut
+       write. Zero-delay simulation cannot show a mid-cycle assertion, so the
+       structure (``u_rst_slice``) is also held by the crossings check.
+   * - DR-14
+     - ``rst_n`` alone during a write with ``reg_req`` held high leaves host
+       and port waiting for each other, or writes twice.
+     - moderate
+     - A ``reg_req`` still high when the front end sees the core leave reset
+       starts a new access, acknowledged normally. Only the cut attempt is
+       never acknowledged.
+     - ``tb`` reset runs (request held through a core reset).
+   * - DR-15
+     - The fill window's end is not defined. Closing at 1,600 cycles
+       underruns a framer that spreads its words, and closing at the boundary
+       leaves no time to zero-fill and terminate.
+     - moderate
+     - Words are accepted up to cycle 25,344 of the period. From there missing
+       bits are zero and the last of 1,024 pairs is mapped before the
+       boundary.
+     - ``tb`` errors run (framer words up to the deadline, then underrun).
+   * - DR-16
+     - The memories table says the twiddle RAM holds k = 0 to 1,023, the IFFT
+       section k = 1 to 1,024, so boot code and engine disagree by one angle.
+     - moderate
+     - Address a holds k = a + 1, stated once in the interface note.
+     - ``model check`` with the shifted table as a fault. ``tb`` loads the
+       table as the interface note states.
