@@ -1,15 +1,15 @@
 // Radix-2 butterfly lane with a two-stage complex multiplier.
 module dmt_fft_butterfly (
   input  logic                clk,
-  input  logic                conjugate,     // split stage: b enters as its conjugate
-  input  logic [31:0]         a,             // {re, im}
+  input  logic                conjugate,                   // split stage: b enters conjugated
+  input  logic [31:0]         a,                           // {re, im}
   input  logic [31:0]         b,
   input  logic signed [16:0]  twiddle_cosine,              // one cycle after a and b
   input  logic signed [17:0]  twiddle_sine_minus_cosine,
   input  logic signed [17:0]  twiddle_sine_plus_cosine,
-  output logic signed [16:0]  sum_re,        // a + b, three cycles after a and b
+  output logic signed [16:0]  sum_re,                      // a + b, three cycles after a and b
   output logic signed [16:0]  sum_im,
-  output logic signed [18:0]  product_re,    // (a - b) times the twiddle, rounded
+  output logic signed [18:0]  product_re,                  // (a - b) times the twiddle, rounded
   output logic signed [18:0]  product_im
 );
 
@@ -89,9 +89,9 @@ module dmt_fft_butterfly (
   logic signed [33:0] full_re;
   logic signed [33:0] full_im;
 
-  assign full_re = (34'(cross_high) - 34'(im_high)) * 34'sd512 + 34'(cross_low) - 34'(im_low)
+  assign full_re = ((34'(cross_high) - 34'(im_high)) <<< 9) + 34'(cross_low) - 34'(im_low)
                    + 34'sd16384;
-  assign full_im = (34'(cross_high) + 34'(re_high)) * 34'sd512 + 34'(cross_low) + 34'(re_low)
+  assign full_im = ((34'(cross_high) + 34'(re_high)) <<< 9) + 34'(cross_low) + 34'(re_low)
                    + 34'sd16384;
 
   always_ff @(posedge clk) begin

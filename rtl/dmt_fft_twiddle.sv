@@ -5,7 +5,7 @@ module dmt_fft_twiddle (
   input  logic                split_pass,
   input  logic                final_pass,
   input  logic [10:0]         count,
-  input  logic                angle_valid,     // an item is one cycle on from count
+  input  logic                angle_valid,     // an item entered with count a cycle ago
   output logic                table_read,      // request for the next cycle
   output logic [9:0]          table_address,
   input  logic [31:0]         table_word,      // registered read data, four cycles after the request

@@ -172,6 +172,7 @@ module fft_tb;
     int case_buffer;
     int case_scale;
     int host_probe;
+    int reset_at;
     logic [31:0] read_data;
     int wait_cycles;
     int landed_before;
@@ -192,7 +193,7 @@ module fft_tb;
       int file;
       prefix = $sformatf("%s/case%0d", directory, index);
       file = $fopen({prefix, ".cfg"}, "r");
-      void'($fscanf(file, "%d %d %d", case_buffer, case_scale, host_probe));
+      void'($fscanf(file, "%d %d %d %d", case_buffer, case_scale, host_probe, reset_at));
       $fclose(file);
       $readmemh({prefix, ".bins"}, bin_words);
       $readmemh({prefix, ".table"}, table_words);
@@ -208,6 +209,26 @@ module fft_tb;
                    table_words[address]);
           errors++;
         end
+      end
+
+      // A reset in the middle of a transform must leave the engine idle and ready.
+      if (reset_at > 0) begin
+        @(posedge clk);
+        transform_buffer <= 2'(case_buffer);
+        scale <= 13'(case_scale);
+        transform_go <= 1'b1;
+        @(posedge clk);
+        transform_go <= 1'b0;
+        repeat (reset_at) @(posedge clk);
+        rst_n <= 1'b0;
+        repeat (4) @(posedge clk);
+        rst_n <= 1'b1;
+        @(negedge clk);
+        if (transform_busy || fft_a_en != 4'd0 || fft_b_en != 4'd0 || twiddle_en || saturation) begin
+          $display("ERROR: engine not idle after a reset");
+          errors++;
+        end
+        repeat (8) @(posedge clk);
       end
 
       // buffer load

@@ -33,25 +33,28 @@ def build_cases(rng):
     unsigned_table = [tuple(pair) for pair in rng.integers(0, 32768, size=(1024, 2)).tolist()]
     signed_table = [tuple(pair) for pair in rng.integers(-32768, 32768, size=(1024, 2)).tolist()]
 
-    # (name, bins, scale, buffer, table, cycle of a host read during the transform or 0)
+    # (name, bins, scale, buffer, table, cycle of a host read during the transform or 0,
+    #  cycle of a reset during an earlier transform of the same case or 0)
     return [
-        ("random, all passes scaled", random_bins(rng), 0x1FFF, 0, standard, 3000),
-        ("random, no scaling", random_bins(rng), 0x0000, 1, standard, 0),
-        ("random, alternate passes", random_bins(rng), 0x0AAA, 2, standard, 9000),
-        ("random, random scale", random_bins(rng), int(rng.integers(0, 8192)), 0, standard, 0),
-        ("tone at bin 1", tone_bins([(1, (30000, -20000))]), 0x0000, 1, standard, 100),
-        ("tone at bin 1024", tone_bins([(1024, (12345, 23456))]), 0x0001, 2, standard, 0),
-        ("tone at bin 2048", tone_bins([(2048, (-32768, 32767))]), 0x1FFF, 0, standard, 0),
-        ("tone at bin 2048, no scaling", tone_bins([(2048, (-32768, 32767))]), 0x0000, 1, standard,
+        ("random, all passes scaled", random_bins(rng), 0x1FFF, 0, standard, 3000, 0),
+        ("random, no scaling", random_bins(rng), 0x0000, 1, standard, 0, 0),
+        ("random, alternate passes", random_bins(rng), 0x0AAA, 2, standard, 9000, 0),
+        ("random, random scale", random_bins(rng), int(rng.integers(0, 8192)), 0, standard, 0,
          0),
-        ("tone at bin 4095", tone_bins([(4095, (20000, -32768))]), 0x1000, 2, standard, 0),
+        ("tone at bin 1", tone_bins([(1, (30000, -20000))]), 0x0000, 1, standard, 100, 0),
+        ("tone at bin 1024", tone_bins([(1024, (12345, 23456))]), 0x0001, 2, standard, 0, 0),
+        ("tone at bin 2048", tone_bins([(2048, (-32768, 32767))]), 0x1FFF, 0, standard, 0, 0),
+        ("tone at bin 2048, no scaling", tone_bins([(2048, (-32768, 32767))]), 0x0000, 1, standard,
+         0, 0),
+        ("tone at bin 4095", tone_bins([(4095, (20000, -32768))]), 0x1000, 2, standard, 0, 0),
         ("bins 0 and 2048", tone_bins([(0, (32767, -32768)), (2048, (-1234, 4321))]), 0x0000, 0,
-         standard, 0),
+         standard, 0, 0),
         ("bins 0 and 2048, split scaled", tone_bins([(0, (-32768, -32768)), (2048, (32767, -32768))]),
-         0x0001, 1, standard, 0),
-        ("small random, no scaling", random_bins(rng, 600), 0x0000, 2, standard, 0),
-        ("random table", random_bins(rng), 0x1FFF, 0, unsigned_table, 0),
-        ("signed random table", random_bins(rng), 0x1555, 1, signed_table, 12000),
+         0x0001, 1, standard, 0, 0),
+        ("small random, no scaling", random_bins(rng, 600), 0x0000, 2, standard, 0, 0),
+        ("random table", random_bins(rng), 0x1FFF, 0, unsigned_table, 0, 0),
+        ("signed random table", random_bins(rng), 0x1555, 1, signed_table, 12000, 0),
+        ("random, after a reset", random_bins(rng), 0x1FFF, 2, standard, 0, 7000),
     ]
 
 
@@ -66,9 +69,9 @@ def model_passes(bins, scale, table):
 
 
 def write_case(directory, index, case):
-    _, bins, scale, buffer, table, probe = case
+    _, bins, scale, buffer, table, probe, reset_at = case
     prefix = directory / f"case{index}"
-    (prefix.with_suffix(".cfg")).write_text(f"{buffer} {scale} {probe}\n")
+    (prefix.with_suffix(".cfg")).write_text(f"{buffer} {scale} {probe} {reset_at}\n")
     words = [model.pack_bin(re, im) for re, im in bins.tolist()]
     (prefix.with_suffix(".bins")).write_text("".join(f"{word:08x}\n" for word in words))
     table_words = [(c & 0xFFFF) << 16 | (s & 0xFFFF) for c, s in table]
@@ -101,6 +104,9 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/rtl_fft/unit"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--netlist", help="Yosys netlist of dmt_fft to test in place of the RTL")
+    parser.add_argument("--corrupt", action="store_true",
+                        help="flip one bit of one expected word and of one saturation flag, "
+                             "to see the comparison fail")
     arguments = parser.parse_args()
 
     directory = pathlib.Path(arguments.work)
@@ -121,9 +127,12 @@ def main():
     failures = 0 if tb_passed else 1
     compared = 0
     print(f"{'case':34} {'scale':>6} {'cycles':>7} {'words':>7} {'mismatches':>10}  saturation")
-    for index, (name, bins, scale, _, table, _) in enumerate(cases):
+    for index, (name, bins, scale, _, table, _, _) in enumerate(cases):
         prefix = directory / f"case{index}"
         expected = model_passes(bins, scale, table)
+        if arguments.corrupt and index == 0:
+            expected[5][0][1234, 0] ^= 1
+            expected[7] = (expected[7][0], not expected[7][1])
         try:
             result = dict(line.split(" ", 1) for line in prefix.with_suffix(".result").read_text()
                           .splitlines() if line.startswith("cycles"))
