@@ -92,6 +92,32 @@ def build(directory, netlist):
     return directory / "obj" / "Vfft_tb"
 
 
+def check_schedule(directory):
+    """Reads of every cycle against the model's schedule. The split stage reads its second bin
+    through slot b1, or through slot a2 in cycle 0."""
+    command = ["verilator", "--binary", "-j", "2", "-Wno-fatal", "--top-module", "address_tb",
+               "-Mdir", str(directory / "address_obj"), str(ROOT / "rtl/dmt_fft_address.sv"),
+               str(ROOT / "tests/unit/fft/address_tb.sv")]
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    path = directory / "schedule.txt"
+    subprocess.run([str(directory / "address_obj" / "Vaddress_tb"), f"+out={path}"], check=True,
+                   stdout=subprocess.DEVNULL)
+    expected = [(pass_index, cycle, reads) for pass_index, cycle, reads, _
+                in model.transform_schedule()]
+    rows = [line.split() for line in path.read_text().splitlines()]
+    differences = len(expected) - len(rows)
+    for (pass_index, cycle, reads), row in zip(expected, rows):
+        slots = [int(value) for value in row[2:6]]
+        valid = row[6][::-1]
+        if pass_index == 0:
+            observed = (slots[0], slots[1] if valid[1] == "1" else slots[2])
+        else:
+            observed = tuple(slots) if valid == "1111" else None
+        differences += (int(row[0]), int(row[1]), observed) != (pass_index, cycle, tuple(reads))
+    print(f"schedule: {len(rows)} cycles, {differences} differ from the model")
+    return differences
+
+
 def read_dump(path):
     words = [int(line, 16) for line in path.read_text().split()]
     if len(words) != model.BINS:
@@ -125,6 +151,7 @@ def main():
         print(run.stderr, end="")
 
     failures = 0 if tb_passed else 1
+    failures += check_schedule(directory) != 0
     compared = 0
     print(f"{'case':34} {'scale':>6} {'cycles':>7} {'words':>7} {'mismatches':>10}  saturation")
     for index, (name, bins, scale, _, table, _, _) in enumerate(cases):
