@@ -97,10 +97,12 @@ def case_rates(rng, script):
     tables = [random_table(rng, 1024), random_table(rng, 700)]
     fills = []
     for table, kind in [(0, "data"), (0, "data"), (1, "data"), (0, "sync0"), (1, "sync1"), (1, "data"),
-                        (0, "sync1"), (0, "data")]:
+                        (0, "sync1"), (0, "short"), (0, "data")]:
         words = model.words_per_symbol(tables[table])
+        if kind == "short":
+            words -= 100             # the bits past W words are zero
         fills.append(Fill(table, len(tables[table]), words))
-        if kind == "data":
+        if kind in ("data", "short"):
             script.data_symbol(words)
         else:
             script.sync_symbol(int(kind[-1]))
@@ -181,16 +183,20 @@ CASES = {
 
 # EXPECTED FILLS
 def assemble(fills, transfers):
-    """Symbol of each fill from the words taken, with the hold-over of words past an early first word."""
+    """Symbol of each fill from the words taken, with the hold-over of words past an early first word.
+
+    A word taken in a fill may wait for the next fill only if it is an early first word or the one
+    word granted right after it. Any other word left over was granted beyond the count."""
     held = []
     results = []
     for number, fill in enumerate(fills):
-        incoming = held + transfers.get(number, [])
+        incoming = [(word, False) for word in held] + [(word, True) for word in transfers.get(number, [])]
         held = []
-        phase, framing, sync_seen = "first", 0, 0
+        phase, framing, sync_seen, beyond = "first", 0, 0, 0
+        extra_allowed = False
         symbol = None
         words = []
-        for word in incoming:
+        for word, taken_here in incoming:
             if phase == "first":
                 if not word.sof:
                     framing += 1
@@ -206,16 +212,20 @@ def assemble(fills, transfers):
                     framing += 1
                     held.append(word)
                     phase = "idle"
+                    extra_allowed = taken_here
                 else:
                     words.append(word.data)
                     if len(words) == fill.words:
                         phase = "idle"
             else:
                 held.append(word)
+                if taken_here and not extra_allowed:
+                    beyond += 1
+                extra_allowed = False
         underrun = phase in ("first", "data")
         if symbol is None:
             symbol = ("data", words)
-        results.append((symbol, int(underrun), framing, sync_seen))
+        results.append((symbol, int(underrun), framing, sync_seen, beyond))
     return results
 
 
@@ -230,15 +240,17 @@ def expected_bins(tables, fill, symbol):
 
 
 # RUN
-def build(folder):
+def build(folder, start):
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-j", "2", "--top-module", "front_tb", "-Mdir", str(folder / "obj"), "-o", "front_tb"]
+    if start != "zeros":
+        command += ["--x-assign", "unique", "--x-initial", "unique"]
     command += [str(REPO / source) for source in SOURCES]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return folder / "obj" / "front_tb"
 
 
-def run_case(binary, folder, name, seed):
+def run_case(binary, folder, name, seed, start):
     maker, valid = CASES[name]
     rng = random.Random(seed)
     script = Script(rng)
@@ -253,8 +265,11 @@ def run_case(binary, folder, name, seed):
     (case_dir / "fills.hex").write_text(
         "\n".join(f"{fill.table << 31 | fill.pairs << 16 | fill.words:08x}" for fill in fills) + "\n")
 
+    # Flops without reset start at random or all ones in the other two starts, as at gate level.
+    start_mode = {"zeros": 0, "ones": 1, "random": 2}[start]
     run = subprocess.run([str(binary), f"+case={case_dir}", f"+fills={len(fills)}", f"+valid={valid}",
-                          f"+verilator+seed+{seed}"], capture_output=True, text=True, timeout=600)
+                          f"+verilator+seed+{seed}", f"+verilator+rand+reset+{start_mode}"],
+                         capture_output=True, text=True, timeout=600)
     (case_dir / "run.log").write_text(run.stdout + run.stderr)
     lines = run.stdout.splitlines()
 
@@ -277,7 +292,7 @@ def run_case(binary, folder, name, seed):
     mismatches = 0
     checked = 0
     for number, (fill, result) in enumerate(zip(fills, assemble(fills, transfers))):
-        symbol, underrun, framing, sync_seen = result
+        symbol, underrun, framing, sync_seen, beyond = result
         figure = figures.get(number)
         if figure is None:
             failures.append(f"fill {number}: no report")
@@ -294,6 +309,8 @@ def run_case(binary, folder, name, seed):
         events = (figure["underrun"], figure["framing"], figure["sync"])
         if events != (underrun, framing, sync_seen):
             failures.append(f"fill {number}: events {events} for {(underrun, framing, sync_seen)}")
+        if beyond:
+            failures.append(f"fill {number}: {beyond} words granted beyond the count")
         if figure["pairs"] != max(fill.pairs, 1):
             failures.append(f"fill {number}: {figure['pairs']} pairs for {max(fill.pairs, 1)}")
         if not 0 <= figure["done"] < SYMBOL_CYCLES:
@@ -313,15 +330,18 @@ def main(argv):
     parser = argparse.ArgumentParser(description="Unit check of the trellis unit and the mapper")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--start", choices=["zeros", "random", "ones"], default="zeros",
+                        help="initial value of the flops without reset")
     parser.add_argument("--build", type=Path, default=REPO / "build" / "rtl_front" / "unit")
     args = parser.parse_args(argv)
 
-    args.build.mkdir(parents=True, exist_ok=True)
-    binary = build(args.build)
+    folder = args.build / args.start
+    folder.mkdir(parents=True, exist_ok=True)
+    binary = build(folder, args.start)
     passed = failed = 0
     for name in args.cases:
         print(f"{name}:")
-        failures, mismatches, checked = run_case(binary, args.build, name, args.seed)
+        failures, mismatches, checked = run_case(binary, folder, name, args.seed, args.start)
         print(f"  {mismatches} of {checked} bins differ")
         for failure in failures:
             print(f"  FAIL {failure}")

@@ -298,7 +298,7 @@ module front_tb;
           lanes[lane][word] <= $urandom;
         end
       end
-    end else begin
+    end else if (rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (map_a_en[lane]) begin
           lanes[lane][map_a_addr[10 * lane +: 10]] <= map_a_wdata[32 * lane +: 32];
