@@ -89,8 +89,10 @@ module dmt_trellis_framer
   assign grant_allowed = fill_go || grant_window;
 
   // HELD WORDS
-  // Words taken after a first word that ended a symbol early wait here for the next fill, where
-  // they are replayed in order ahead of any new grant.
+  // A first word among the data words ends the symbol and waits here, together with the one word
+  // that the registered grant may already have taken after it. The next fill replays them in
+  // order before any grant, through the same rules as words from the pins, so the follower
+  // becomes the second data word, a stray, or the first word of the symbol after a sync symbol.
   phase_t      phase;
   logic [31:0] held_data [HELD_DEPTH];
   logic        held_sof [HELD_DEPTH];
