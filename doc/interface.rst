@@ -66,11 +66,16 @@ A symbol's words start with a word that has ``frm_sof`` set.
   symbol's bit total L in the last word are dropped.
 
 Words are accepted only while a fill is open. A fill opens at each symbol
-boundary while the transmitter runs and closes 25,345 cycles later (cycles 0
-to 25,344 of the period). Within a fill the transmitter grants single words
+boundary while the transmitter runs, and the last grant is in cycle 25,344 of
+the period. Within a fill the transmitter grants single words
 until it has taken a word with ``frm_sof`` set, and then, for a data symbol,
 exactly W - 1 more. It never grants a word beyond that count, so the framer
-can work ahead and hold the next symbol's first word.
+can work ahead and hold the next symbol's first word. Grants also follow
+the pace of the tone walk, so a framer that holds ``frm_valid`` high is not
+granted every cycle. Grants end when the walk has taken the last pair's bits,
+so with W larger than ceil(L/32) the surplus words are not taken in that fill
+and are discarded at the next one. With W = 0 a data symbol still takes its
+first word but uses none of its bits.
 
 Special cases:
 
@@ -80,7 +85,10 @@ Special cases:
 * A word with ``frm_sof`` that arrives among the W - 1 words of a data symbol
   ends that symbol. Its remaining bits are taken as zero, FRAMING is set, and
   the word is kept as the first word of the next symbol. Grants stop until the
-  next fill opens.
+  next fill opens. Because ``frm_ready`` is decided a cycle ahead, one more
+  word may already have been taken after it. That word is kept too, and at
+  the next fill both are used in order, under the same rules as words from
+  the pins, before any new grant. At most two words are kept.
 * If a fill closes before the symbol's words are complete, the missing bits
   are taken as zero, the trellis is still terminated, and the sticky UNDERRUN
   bit is set. A fill that closes with no first word at all gives a data
