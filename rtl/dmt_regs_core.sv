@@ -196,7 +196,7 @@ module dmt_regs_core (
   end
 
   always_ff @(posedge clk) begin
-    if (tone_present) begin
+    if (tone_host_en) begin
       host_table <= ~active_table;
     end
     if (stage_low) begin

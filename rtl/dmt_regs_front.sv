@@ -23,15 +23,8 @@ module dmt_regs_front (
   logic [13:0] addr_pin;
   logic [31:0] wdata_pin;
 
-  always_ff @(posedge reg_clk or negedge front_rst_n) begin
-    if (!front_rst_n) begin
-      req_pin <= 1'b0;
-    end else begin
-      req_pin <= reg_req;
-    end
-  end
-
   always_ff @(posedge reg_clk) begin
+    req_pin <= reg_req;
     write_pin <= reg_write;
     addr_pin <= reg_addr;
     wdata_pin <= reg_wdata;
@@ -46,15 +39,33 @@ module dmt_regs_front (
     .q   (ack_sync)
   );
 
+  // DROPPED REQUEST
+  // A request that stays high from the start of a reset of this side belongs to the transfer
+  // that the reset dropped, so it is not served until it has been low. These flops have no reset
+  // and sample front_rst_n as data to find the first cycle of the reset. Its assertion is
+  // asynchronous, so the first cycle may be taken one edge late, which the three-cycle minimum
+  // reset covers.
+  logic in_reset;
+  logic stale;
+
+  always_ff @(posedge reg_clk) begin
+    in_reset <= ~front_rst_n;
+    if (~front_rst_n & ~in_reset) begin
+      stale <= req_pin;
+    end else begin
+      stale <= stale & req_pin;
+    end
+  end
+
   // HANDSHAKE
   // A transfer starts only once the core has dropped the previous acknowledge. While the core is
-  // in reset the request is dropped unanswered, and an access that was already acknowledged
-  // waits for reg_req to fall so that it is never repeated.
+  // in reset the request is dropped unanswered and taken again once the core is back. An
+  // acknowledged access waits for reg_req to fall so that it is never repeated.
   logic served;   // acknowledged, waiting for reg_req to fall
   logic start;
   logic complete;
 
-  assign start = req_pin & ~front_req & ~served & ~ack_sync & core_rst_in_front_n;
+  assign start = req_pin & ~stale & ~front_req & ~served & ~ack_sync & core_rst_in_front_n;
   assign complete = front_req & ack_sync & core_rst_in_front_n;
 
   always_ff @(posedge reg_clk or negedge front_rst_n) begin
