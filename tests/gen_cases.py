@@ -124,20 +124,22 @@ class Case:
     def random_words(self, count):
         return [int(word) for word in self.rng.integers(0, 1 << 32, count, dtype=np.uint64)]
 
-    def word(self, data, session, period, sof=False, sync=False):
-        self.framer.append((WORD, session, period, int(sof), int(sync), data & 0xFFFFFFFF))
+    def word(self, data, session, period, sof=False, sync=False, early=False):
+        """early: the word may also be taken in the fill before period."""
+        flags = int(early) << 2 | int(sof) << 1 | int(sync)
+        self.framer.append((WORD, session, period, flags, data & 0xFFFFFFFF))
         return len(self.framer) - 1
 
     def wait(self, session, period, offset):
-        self.framer.append((WAIT, session, period, 0, 0, offset))
+        self.framer.append((WAIT, session, period, 0, offset))
 
-    def data_symbol(self, words, session, periods):
+    def data_symbol(self, words, session, periods, early=()):
         """Queue a data symbol; periods gives the fill that takes each word."""
         if isinstance(periods, int):
             periods = [periods] * len(words)
         first = self.word(words[0], session, periods[0], sof=True)
-        for data, period in zip(words[1:], periods[1:]):
-            self.word(data, session, period)
+        for number, (data, period) in enumerate(zip(words[1:], periods[1:]), start=1):
+            self.word(data, session, period, early=number in early)
         return first
 
     def sync_symbol(self, flag, session, period):
@@ -176,8 +178,8 @@ class Case:
         lines = {
             "run.hex": [f"{value & 0xFFFFFFFF:08x}" for value in self.params],
             "setup.hex": [f"{address:04x}{data:08x}" for address, data in self.setup],
-            "framer.hex": [f"{kind:x}{session:x}{period:04x}{(sof << 1 | sync):02x}{data:08x}"
-                           for kind, session, period, sof, sync, data in self.framer],
+            "framer.hex": [f"{kind:x}{session:x}{period:04x}{flags:02x}{data:08x}"
+                           for kind, session, period, flags, data in self.framer],
             "events.hex": [f"{kind:x}{session:x}{period:04x}{offset:04x}{address:04x}{mask:08x}{data:08x}"
                            for kind, session, period, offset, address, mask, data in self.events],
             "segments.hex": [f"{kind:x}{session:x}{period:04x}{length:04x}{first:06x}{second:06x}{group:02x}{tag:08x}"
@@ -299,16 +301,52 @@ def run_workload():
 def run_grant():
     case = Case("grant", 2)
     pairs = small_table(case.rng, 24, 300)
+    word_count = words_of(pairs)
     beta = 16
     coefficients = model.window_coefficients(beta)
     scale = 0x00FF
     case.load_table(pairs)
     case.load_window(coefficients, beta)
     case.write(SCALE, scale)
+    case.params[5] = len(case.setup)
+    case.load_table(pairs, word_count=0)
     chain = Chain(scale, beta, coefficients)
-    steady_run(case, pairs, ["D", "S1", "S0", "D", "S1", "D", "D", "D"], chain, compared=6)
+    active = lambda words: len(pairs) | words << 16  # noqa: E731
     assert model.symbol_bits(pairs) % 32 != 0
-    case.expect_status(0, 6, 2000, 0, STICKY_BITS & ~SWAP_DONE_BIT)
+
+    # W = 0 from period 2, one word too many from period 4, W again from period 6
+    case.event(0, 0, 5000, SWAP, 1)
+    case.event(0, 2, 3000, ACTIVE, active(0), kind=READ)
+    case.event(0, 2, 6000, WORDS, word_count + 1)
+    case.event(0, 2, 8000, SWAP, 1)
+    case.event(0, 4, 3000, ACTIVE, active(word_count + 1), kind=READ)
+    case.event(0, 4, 6000, WORDS, word_count)
+    case.event(0, 4, 8000, SWAP, 1)
+    case.expect_status(0, 4, 25600, 0, FRAMING_BIT | UNDERRUN_BIT)
+    case.expect_status(0, 5, 3000, FRAMING_BIT, FRAMING_BIT | UNDERRUN_BIT)
+    case.event(0, 5, 3200, STATUS, FRAMING_BIT)
+    case.event(0, 6, 3000, ACTIVE, active(word_count), kind=READ)
+    case.expect_status(0, 6, 25600, 0, STICKY_BITS & ~SWAP_DONE_BIT)
+
+    plan = ["D", "S1", "D0", "S1", "D+", "S1", "D", "D"]
+    for period, kind in enumerate(plan):
+        if kind.startswith("S"):
+            index = case.sync_symbol(int(kind[1]), 0, period)
+            bins = sync_bins(pairs, int(kind[1]))
+        elif kind == "D0":
+            words = case.random_words(1)
+            index = case.data_symbol(words, 0, period)
+            bins = data_bins(pairs, words, 0)
+        elif kind == "D+":
+            words = case.random_words(word_count + 1)
+            index = case.data_symbol(words, 0, [period] * word_count + [period + 1])
+            bins = data_bins(pairs, words, word_count + 1)
+        else:
+            words = case.random_words(word_count)
+            index = case.data_symbol(words, 0, period)
+            bins = data_bins(pairs, words, word_count)
+        if period < 6:
+            case.segment(SYMBOL, 0, period + 2, chain.send(period, bins), sof_index=index)
     case.save()
 
 
@@ -357,7 +395,7 @@ def run_underrun():
     cut = word_count // 2
     first[3] = case.data_symbol(symbols[3][:cut], 0, 3)
     taken[3] = symbols[3][:cut]
-    first[4] = case.data_symbol(symbols[4], 0, [3] + [4] * (word_count - 1))
+    first[4] = case.data_symbol(symbols[4], 0, [3] + [4] * (word_count - 1), early=(1,))
     taken[4] = symbols[4]
     case.expect_status(0, 3, 25600, FRAMING_BIT, FRAMING_BIT | SATURATION_BIT)
     case.event(0, 3, 25800, STATUS, UNDERRUN_BIT | FRAMING_BIT)

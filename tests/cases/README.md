@@ -18,7 +18,8 @@ Each run of `tb/dmt_tx_tb.sv` (`+test=<run>`) reads the folder of its name with 
 
 Periods count from the first boundary of their session and cycles from the boundary of their
 period. A framer entry of kind 0 is a word (flag bit 1 is `frm_sof`, bit 0 `frm_sync`) with the
-fill period that must take it, where FFFF means never and FFFE means not judged. Kind 1 holds
+fill period that must take it, where FFFF means never and FFFE means not judged. Flag bit 2 lets
+the fill before that period take the word as well. Kind 1 holds
 `frm_valid` low until the given cycle of the given period. An event of kind 0 is a register write
 and kind 1 a read whose masked value is compared. A segment of kind 0 is a symbol and kind 1 the
 tail after a disable. Only the swap run gives two paths, picked per trial by what the registers
@@ -26,6 +27,7 @@ show after the flagged sync symbol (trial FF means one path).
 
 | Run     | Run values                                                                               |
 |---------|------------------------------------------------------------------------------------------|
+| grant   | 5 setup writes of the first table and the registers                               |
 | swap    | 5 setup writes of table A and the registers, 6 first trial period, 7 and 8 ACTIVE of tables A and B, 9 trials |
 | reset   | 5 setup writes of the first table copy, 6 and 7 first framer entries of the restarts and of the last session, 8 WORDS, 9 PAIRS, 10 SCALE, 11 WINDOW, 13 tone word 0x0805 |
 | window  | 7 period whose drained symbol is read back from the window table                         |
