@@ -565,13 +565,17 @@ def run_enable():
     case.event(0, 3, 8000, CTRL, 0)
     case.segment(TAIL, 0, 4, chain.tail(2))
 
-    # session 1: first symbols after the re-enable start without a suffix
+    # session 1: disabled at its second boundary, before any symbol was drained, so no tail
+    case.data_symbol(case.random_words(word_count), 1, 0)
+    case.event(1, 0, 10000, CTRL, 0)
+
+    # session 2: first symbols after the re-enable start without a suffix
     chain.restart()
     for period in range(6):
         words = case.random_words(word_count)
-        index = case.data_symbol(words, 1, period)
+        index = case.data_symbol(words, 2, period)
         if period < 3:
-            case.segment(SYMBOL, 1, period + 2, chain.send(10 + period, data_bins(pairs, words, word_count)),
+            case.segment(SYMBOL, 2, period + 2, chain.send(10 + period, data_bins(pairs, words, word_count)),
                          sof_index=index)
     case.save()
 
