@@ -63,7 +63,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=grant",
+      "+test=swap",
+      "+test=reset",
+      "+test=enable",
+      "+test=window",
+      "+test=saturation",
+      "+test=strobe",
+      "+test=underrun",
+      "+test=regmap",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",
