@@ -1,4 +1,4 @@
-// Register port: reg_clk front end, request and acknowledge crossing, core-side registers.
+// Register port with its reg_clk front end, the crossing and the core-side registers.
 module dmt_regs (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,4 +1,4 @@
-// Register port core side: registers, status, bit swap and table access.
+// Core side of the register port with the registers, bit swap and table access.
 module dmt_regs_core (
   input  logic        clk,
   input  logic        rst_n,

@@ -40,11 +40,9 @@ module dmt_regs_front (
   );
 
   // DROPPED REQUEST
-  // A request that stays high from the start of a reset of this side belongs to the transfer
-  // that the reset dropped, so it is not served until it has been low. These flops have no reset
-  // and sample front_rst_n as data to find the first cycle of the reset. Its assertion is
-  // asynchronous, so the first cycle may be taken one edge late, which the three-cycle minimum
-  // reset covers.
+  // A request still high from the first cycle of a reset of this side belongs to the transfer
+  // that the reset dropped, so it waits until it has been low. front_rst_n is sampled as data
+  // here, and its asynchronous assertion can only move that first cycle by one edge.
   logic in_reset;
   logic stale;
 
@@ -58,9 +56,8 @@ module dmt_regs_front (
   end
 
   // HANDSHAKE
-  // A transfer starts only once the core has dropped the previous acknowledge. While the core is
-  // in reset the request is dropped unanswered and taken again once the core is back. An
-  // acknowledged access waits for reg_req to fall so that it is never repeated.
+  // A transfer starts only after the core has dropped the previous acknowledge. An acknowledged
+  // access waits for reg_req to fall so that a core reset cannot repeat it.
   logic served;   // acknowledged, waiting for reg_req to fall
   logic start;
   logic complete;

@@ -1,4 +1,4 @@
-// Sequencer: symbol timer, strobe check, buffer rotation, phase starts and clock-gate enables.
+// Sequencer with the symbol timer, strobe check, buffer rotation and clock-gate enables.
 module dmt_seq
   import dmt_pkg::*;
 (
@@ -156,10 +156,9 @@ module dmt_seq
   end
 
   // CLOCK GATES
-  // Every enable is set by reset and held while slice_rst_n is low, so the slices see their
-  // synchronous reset. A gate opens in the cycle before its unit's start pulse and closes one
-  // cycle after its last reason, so a unit or slice always sees the edge that ends a pulse or
-  // empties its pipeline.
+  // Every enable is set by reset and held on while slice_rst_n is low so that the slices see
+  // their synchronous reset. A gate stays on one cycle past its last reason, so its unit sees
+  // the edge that ends a pulse or empties a slice pipeline.
   logic fill_busy;
   logic fill_busy_next;
 

@@ -1,4 +1,4 @@
-// Interface slice of one tone table: the walk reads the active table, the host the shadow.
+// Interface slice of one tone table, walked when active and served to the host otherwise.
 module dmt_tone_port (
   input  logic        clk,
   input  logic        slice_rst_n,

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds and runs the sequencer bench with Verilator: ./run.sh [seed ...]
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 RTL=${RTL:-$ROOT/rtl}

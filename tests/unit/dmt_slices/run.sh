@@ -1,6 +1,4 @@
 #!/bin/bash
-# Builds and runs the bank and tone-table slice bench with Verilator, then checks that the bank
-# port assertion stops a run that sends an access to an idle bank.
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 RTL=${RTL:-$ROOT/rtl}
