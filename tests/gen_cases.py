@@ -11,27 +11,22 @@ import dmt_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
-PERIOD = 26496
 FILL_DEADLINE = 25344
-SYMBOL_SAMPLES = model.SYMBOL_SAMPLES
 
 # REGISTER MAP
 CTRL, STATUS, SWAP, SCALE, WINDOW, PAIRS, WORDS, ACTIVE = range(8)
 TONE = 0x0800
-TWIDDLE = 0x1000
 WINDOW_TABLE = 0x1400
 
-STROBE_BIT = 1 << 0
 UNDERRUN_BIT = 1 << 1
 FRAMING_BIT = 1 << 2
 SATURATION_BIT = 1 << 3
-SHADOW_REFUSED_BIT = 1 << 4
 SWAP_DONE_BIT = 1 << 6
 STICKY_BITS = 0x7F
 
 # FILE CODES
 WORD, WAIT = 0, 1
-NEVER, UNCHECKED = 0xFFFF, 0xFFFE
+UNCHECKED = 0xFFFE
 WRITE, READ = 0, 1
 SYMBOL, TAIL = 0, 1
 NO_GROUP = 0xFF
@@ -466,7 +461,8 @@ def run_swap(trials=10):
     case.expect_status(0, 4, 2200, SWAP_DONE_BIT, STICKY_BITS)
     case.event(0, 4, 2300, STATUS, SWAP_DONE_BIT)
 
-    # trials: flagged sync S, data D, flagged sync S', data D'; the swap is armed near S's boundary
+    # Each trial sends a flagged sync symbol S, data D, a second flagged sync symbol and data again.
+    # The swap is armed near the boundary whose fill takes S.
     first_trial = 5
     old, new = "B", "A"
     for trial in range(trials):
@@ -625,7 +621,7 @@ def run_saturation():
     case.write(SCALE, 0)
     chain = Chain(0, beta, coefficients)
 
-    # symbol 0 saturates in the transform; SCALE is rewritten while that transform runs
+    # symbol 0 saturates in the transform, and SCALE is rewritten while that transform runs
     normal = 0x003F
     case.event(0, 1, 5000, SCALE, normal)
     chain.scale.set(1, normal)
