@@ -155,13 +155,17 @@ module dmt_fft
   logic [3:0]  read_lane_en;
   logic [39:0] read_lane_addr;
 
+  // Each lane compares the bank code rather than taking a part-select at a variable offset.
+  // Yosys writes such a select back out at a negative offset, and Verilator reads that wrongly.
   always_comb begin
     read_lane_en = '0;
     read_lane_addr = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (read_valid[slot]) begin
-        read_lane_en[read_bank[slot]] = 1'b1;
-        read_lane_addr[10 * read_bank[slot] +: 10] = read_slot[slot][11:2];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (read_valid[slot] && read_bank[slot] == 2'(lane)) begin
+          read_lane_en[lane] = 1'b1;
+          read_lane_addr[10 * lane +: 10] = read_slot[slot][11:2];
+        end
       end
     end
   end
@@ -415,10 +419,12 @@ module dmt_fft
     write_lane_addr = '0;
     write_lane_data = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (write_valid[slot]) begin
-        write_lane_en[write_bank[slot]] = 1'b1;
-        write_lane_addr[10 * write_bank[slot] +: 10] = write_slot[slot][11:2];
-        write_lane_data[32 * write_bank[slot] +: 32] = word[slot];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (write_valid[slot] && write_bank[slot] == 2'(lane)) begin
+          write_lane_en[lane] = 1'b1;
+          write_lane_addr[10 * lane +: 10] = write_slot[slot][11:2];
+          write_lane_data[32 * lane +: 32] = word[slot];
+        end
       end
     end
   end
