@@ -72,9 +72,12 @@ until it has taken a word with ``frm_sof`` set, and then, for a data symbol,
 exactly W - 1 more. It never grants a word beyond that count, so the framer
 can work ahead and hold the next symbol's first word. Grants also follow
 the pace of the tone walk, so a framer that holds ``frm_valid`` high is not
-granted every cycle. Grants end when the walk has taken the last pair's bits,
-so with W larger than ceil(L/32) the surplus words are not taken in that fill
-and are discarded at the next one. With W = 0 a data symbol still takes its
+granted every cycle. Grants end when the walk has taken the last pair's bits.
+W larger than ceil(L/32) is a configuration error that changes no sample and
+keeps later symbols aligned: one surplus word may still be taken and dropped
+in the fill, and any surplus word not taken is discarded at the next fill,
+setting FRAMING. Which of the two happens to the first surplus word depends
+on the framer's timing. With W = 0 a data symbol still takes its
 first word but uses none of its bits.
 
 Special cases:

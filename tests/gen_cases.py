@@ -318,7 +318,7 @@ def run_grant():
     case.event(0, 4, 6000, WORDS, word_count)
     case.event(0, 4, 8000, SWAP, 1)
     case.expect_status(0, 4, 25600, 0, FRAMING_BIT | UNDERRUN_BIT)
-    case.expect_status(0, 5, 3000, FRAMING_BIT, FRAMING_BIT | UNDERRUN_BIT)
+    case.expect_status(0, 5, 3000, 0, UNDERRUN_BIT)
     case.event(0, 5, 3200, STATUS, FRAMING_BIT)
     case.event(0, 6, 3000, ACTIVE, active(word_count), kind=READ)
     case.expect_status(0, 6, 25600, 0, STICKY_BITS & ~SWAP_DONE_BIT)
@@ -334,7 +334,8 @@ def run_grant():
             bins = data_bins(pairs, words, 0)
         elif kind == "D+":
             words = case.random_words(word_count + 1)
-            index = case.data_symbol(words, 0, [period] * word_count + [period + 1])
+            # The surplus word may be dropped in its own fill or discarded at the next one.
+            index = case.data_symbol(words, 0, [period] * word_count + [period + 1], early={word_count})
             bins = data_bins(pairs, words, word_count + 1)
         else:
             words = case.random_words(word_count)
