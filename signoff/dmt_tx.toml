@@ -35,3 +35,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/late_fill_deadline.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slow_port_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_read_address.patch"
+fails = "bench"
