@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/dmt_tx/synth/dmt_tx.v"
-odb = "build/dmt_tx/final/dmt_tx.odb"
-gds = "build/dmt_tx/final/dmt_tx.gds"
+synth = "build/flow/results/ihp-sg13g2/dmt_tx/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dmt_tx/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dmt_tx/base/6_final.gds"
 
 # MODES
 [[mode]]
