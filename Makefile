@@ -1,0 +1,155 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
+export FLOW_HOME PDK_ROOT PYTHON_EXE
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+DESIGN = dmt_tx
+FLOW_VARIANT ?= base
+FLOW_WORK = build/flow
+RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+       NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
+
+# An own stage: one OpenROAD script in the flow's environment, logged under the database's name.
+openroad_stage = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $@))
+
+.PHONY: all synth floorplan place report ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE
+.DEFAULT_GOAL := ci-flow
+
+all: ci-flow
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, whatever their dates. A stamp is rewritten
+# only when its content differs, and each stamp hashes the one before it.
+define content_hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+# SYNTHESIS
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+$(STAMPS)/1_synth.sha: $(VERILOG_FILES) constraints/dmt_tx.sdc flow/config.mk FORCE
+	$(content_hash)
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# FLOORPLAN
+$(STAMPS)/2_1_floorplan.sha: $(STAMPS)/1_synth.sha flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl FORCE
+	$(content_hash)
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha | $(RESULTS)/1_synth.odb
+	$(call openroad_stage,flow/floorplan.tcl)
+
+$(STAMPS)/2_2_floorplan_macro.sha: $(STAMPS)/2_1_floorplan.sha flow/macro_place.tcl FORCE
+	$(content_hash)
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/2_2_floorplan_macro.sha | $(RESULTS)/2_1_floorplan.odb
+	$(call openroad_stage,flow/macro_place.tcl)
+
+$(STAMPS)/2_3_floorplan_pins.sha: $(STAMPS)/2_2_floorplan_macro.sha flow/pin_place.tcl FORCE
+	$(content_hash)
+
+$(RESULTS)/2_3_floorplan_pins.odb: $(STAMPS)/2_3_floorplan_pins.sha | $(RESULTS)/2_2_floorplan_macro.odb
+	$(call openroad_stage,flow/pin_place.tcl)
+
+$(STAMPS)/2_4_floorplan_scan.sha: $(STAMPS)/2_3_floorplan_pins.sha flow/scan_replace.tcl FORCE
+	$(content_hash)
+
+$(RESULTS)/2_4_floorplan_scan.odb: $(STAMPS)/2_4_floorplan_scan.sha | $(RESULTS)/2_3_floorplan_pins.odb
+	$(call openroad_stage,flow/scan_replace.tcl)
+
+$(STAMPS)/2_5_floorplan_pdn.sha: $(STAMPS)/2_4_floorplan_scan.sha flow/pdn.tcl FORCE
+	$(content_hash)
+
+$(RESULTS)/2_5_floorplan_pdn.odb: $(STAMPS)/2_5_floorplan_pdn.sha | $(RESULTS)/2_4_floorplan_scan.odb
+	$(call openroad_stage,flow/pdn.tcl)
+
+# ORFS's later steps read the floorplan under these names.
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_5_floorplan_pdn.odb
+	cp $< $@
+	cp $(RESULTS)/1_synth.sdc $(RESULTS)/2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$(STAMPS)/3_1_place_gp.sha: $(STAMPS)/2_5_floorplan_pdn.sha flow/global_place.tcl FORCE
+	$(content_hash)
+
+$(RESULTS)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp.sha | $(RESULTS)/2_floorplan.odb
+	$(call openroad_stage,flow/global_place.tcl)
+
+$(STAMPS)/3_2_place_scan.sha: $(STAMPS)/3_1_place_gp.sha flow/scan_stitch.tcl FORCE
+	$(content_hash)
+
+$(RESULTS)/3_2_place_scan.odb: $(STAMPS)/3_2_place_scan.sha | $(RESULTS)/3_1_place_gp.odb
+	$(call openroad_stage,flow/scan_stitch.tcl)
+
+# repair_design and legalization are ORFS's own steps, which start from 3_3_place_gp.
+$(STAMPS)/3_place.sha: $(STAMPS)/3_2_place_scan.sha flow/global_connect.tcl FORCE
+	$(content_hash)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/3_place.sha | $(RESULTS)/3_2_place_scan.odb
+	cp $(RESULTS)/3_2_place_scan.odb $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+	cp $(RESULTS)/3_5_place_dp.odb $@
+	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
+
+place: $(RESULTS)/3_place.odb
+
+# REPORTS
+# Slack by corner in func mode, SRAM read and input hold paths, congestion, and the layout picture.
+$(REPORTS)/3_place_summary.rpt: $(RESULTS)/3_place.odb flow/report_place.tcl constraints/func.sdc constraints/dmt_tx.sdc
+	$(call openroad_stage,flow/report_place.tcl)
+
+$(REPORTS)/3_place.png: $(RESULTS)/3_place.odb flow/write_def.tcl flow/layout_image.py
+	$(ORFS) run RUN_SCRIPT=flow/write_def.tcl RUN_LOG_NAME_STEM=write_def
+	$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/3_place.def $@ $$(sed 's/^/--lef /' $(RESULTS)/3_place.lefs)
+
+report: $(REPORTS)/3_place_summary.rpt $(REPORTS)/3_place.png
+	cat $<
+
+# CHECKS
+MODE_SDC = constraints/dmt_tx.sdc constraints/func.sdc constraints/shift.sdc
+
+check-flow: place
+	for sdc in $(MODE_SDC); do \
+	  $(ORFS) run RUN_SCRIPT=flow/check_flow.tcl CHECK_SDC=$$sdc RUN_LOG_NAME_STEM=check_flow_$$(basename $$sdc .sdc) || exit 1; \
+	done
+
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb PLACED_DB=$(RESULTS)/3_place.odb FLOW_SETTINGS=flow/config.mk
+
+# The hand-written bad floorplan must fail the check, with its south pin among the findings.
+check-floorplan-bad:
+	! $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  FLOORPLAN_DB=tests/cases/bad_floorplan.def PLACED_DB=tests/cases/bad_floorplan.def \
+	  FLOW_SETTINGS=tests/cases/bad_floorplan.mk
+	grep -q "FAIL: pin sides" $(LOGS)/check_floorplan_bad.log
+
+ci-flow: check-flow check-floorplan check-floorplan-bad report
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb 2>&1 | tee $(FLOW_WORK)/early.log
+
+# ROOM FOR LATER TARGETS
+# bench, model and signoff go here.
+
+clean:
+	rm -rf $(FLOW_WORK)
+
+FORCE:

@@ -1,0 +1,2 @@
+# Cells that the resizer added join the supply nets by the grid's rules.
+global_connect

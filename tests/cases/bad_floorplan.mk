@@ -1,0 +1,3 @@
+export CORE_UTILIZATION = 53
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
