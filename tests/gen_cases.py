@@ -132,14 +132,14 @@ class Case:
         """Queue a data symbol; periods gives the fill that takes each word."""
         if isinstance(periods, int):
             periods = [periods] * len(words)
-        first = self.word(words[0], session, periods[0], sof=True)
+        first = self.word(words[0], session, periods[0], sof=True, early=0 in early)
         for number, (data, period) in enumerate(zip(words[1:], periods[1:]), start=1):
             self.word(data, session, period, early=number in early)
         return first
 
-    def sync_symbol(self, flag, session, period):
+    def sync_symbol(self, flag, session, period, early=False):
         junk = int(self.rng.integers(0, 1 << 31)) << 1
-        return self.word(junk | flag, session, period, sof=True, sync=True)
+        return self.word(junk | flag, session, period, sof=True, sync=True, early=early)
 
     # EVENTS
     def event(self, session, period, offset, address, data, kind=WRITE, mask=0xFFFFFFFF):
@@ -404,17 +404,64 @@ def run_underrun():
     case.expect_status(0, 5, 25600, UNDERRUN_BIT, errors)
     case.event(0, 5, 25800, STATUS, UNDERRUN_BIT)
 
-    # 6 to 8: normal, only 6 compared
+    # 6 to 8: normal
     for symbol in (6, 7, 8):
         first[symbol] = case.data_symbol(symbols[symbol], 0, symbol)
         taken[symbol] = symbols[symbol]
     case.expect_status(0, 6, 25600, 0, errors)
 
-    # symbol 4 started in fill 3, so its latency is a period longer and is not judged
-    first[4] = None
-    for symbol in range(7):
-        bins = data_bins(pairs, taken[symbol], word_count)
+    # 9: the first word of 10 follows one data word, while grants still come every cycle, so the
+    # word after it is taken in fill 9 and kept as the second word of 10. Its bit 4 is cleared
+    # because a kept word is otherwise never checked with that bit low.
+    words = case.random_words(word_count)
+    first[9] = case.data_symbol(words[:2], 0, 9)
+    taken[9] = words[:2]
+    words = case.random_words(word_count)
+    words[1] &= ~0x10
+    first[10] = case.data_symbol(words, 0, [9] + [10] * (word_count - 1), early=(1,))
+    taken[10] = words
+    case.expect_status(0, 9, 25600, FRAMING_BIT, errors)
+    case.event(0, 9, 25800, STATUS, FRAMING_BIT)
+    case.expect_status(0, 10, 25600, 0, errors)
+
+    # 11: a sync word ends the data symbol and a stray word is taken after it. Both are kept. The
+    # sync word becomes symbol 12 and the stray is replayed at the start of fill 13, which moves
+    # the single-word grants of that fill to even cycles. The stray is not judged because it may
+    # also wait at the pins for fill 13.
+    words = case.random_words(word_count)
+    first[11] = case.data_symbol(words[:3], 0, 11)
+    taken[11] = words[:3]
+    first[12] = case.sync_symbol(0, 0, 11)
+    case.word(case.random_words(1)[0], 0, UNCHECKED)
+    case.expect_status(0, 11, 25600, FRAMING_BIT, errors)
+    case.event(0, 11, 25800, STATUS, FRAMING_BIT)
+    case.expect_status(0, 12, 25600, 0, errors)
+    case.expect_status(0, 13, 3000, FRAMING_BIT, FRAMING_BIT)
+    case.event(0, 13, 3200, STATUS, FRAMING_BIT)
+
+    # 13: the only first word is offered in the last grant cycle. Taken there, it is a complete
+    # sync symbol with no UNDERRUN. Left for fill 14, it leaves 13 a data symbol of zero bits.
+    case.wait(0, 13, FILL_DEADLINE)
+    last_grant = case.sync_symbol(1, 0, 14, early=True)
+    late = [case.random_words(word_count) for _ in range(4)]
+    for number, words in enumerate(late):
+        case.data_symbol(words, 0, 15 + number, early=range(word_count))
+
+    # 4, 10 and 12 started a fill early and 13 and 14 have two paths, so their latency is not judged
+    for symbol in (4, 10, 12):
+        first[symbol] = None
+    for symbol in range(13):
+        bins = sync_bins(pairs, 0) if symbol == 12 else data_bins(pairs, taken[symbol], word_count)
         case.segment(SYMBOL, 0, symbol + 2, chain.send(symbol, bins), sof_index=first[symbol])
+    paths = []
+    for plan in ((sync_bins(pairs, 1), data_bins(pairs, late[0], word_count)),
+                 (data_bins(pairs, [], word_count), sync_bins(pairs, 1))):
+        branch = copy.deepcopy(chain)
+        paths.append([branch.send(13 + position, bins) for position, bins in enumerate(plan)])
+    for position in range(2):
+        case.segment(SYMBOL, 0, 15 + position, paths[0][position], variant=paths[1][position], group=0)
+    case.params[6] = last_grant + 1
+    case.params[7] = 13
     case.save()
 
 

@@ -22,13 +22,15 @@ fill period that must take it, where FFFF means never and FFFE means not judged.
 the fill before that period take the word as well. Kind 1 holds
 `frm_valid` low until the given cycle of the given period. An event of kind 0 is a register write
 and kind 1 a read whose masked value is compared. A segment of kind 0 is a symbol and kind 1 the
-tail after a disable. Only the swap run gives two paths, picked per trial by what the registers
-show after the flagged sync symbol (trial FF means one path).
+tail after a disable. The swap run gives two paths, picked per trial by what the registers
+show after the flagged sync symbol, and the underrun run gives two for its last two symbols
+(trial FF means one path).
 
 | Run     | Run values                                                                               |
 |---------|------------------------------------------------------------------------------------------|
 | grant   | 5 setup writes of the first table and the registers                               |
 | swap    | 5 setup writes of table A and the registers, 6 first trial period, 7 and 8 ACTIVE of tables A and B, 9 trials |
+| underrun | 6 framer entry + 1 of the sync word offered in the last grant cycle, 7 the period of that fill, whose outcome picks the path of trial 0 |
 | reset   | 5 setup writes of the first table copy, 6 and 7 first framer entries of the restarts and of the last session, 8 WORDS, 9 PAIRS, 10 SCALE, 11 WINDOW, 13 tone word 0x0805 |
 | window  | 7 period whose drained symbol is read back from the window table                         |
 | regmap  | 7 twiddle word written to address 1023 during a transform, 8 its correct value, 9 ACTIVE |
