@@ -721,7 +721,9 @@ def run_regmap():
     coefficients = model.window_coefficients(beta)
     scale = 0x0000
     case.load_table(pairs)
-    case.load_window(coefficients, beta)
+    # Entries past beta are written as well, because the suffix read-back compares their
+    # coefficients and the RAM may start with any value.
+    case.load_window(coefficients, beta, entries=256)
     case.write(SCALE, scale)
     chain = Chain(scale, beta, coefficients)
 
