@@ -22,7 +22,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # An own stage: one OpenROAD script in the flow's environment, logged under the database's name.
 openroad_stage = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
-.PHONY: all synth floorplan place report ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan place report ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE \
+        model-check cases-check bench mutants coverage verify ci
 .DEFAULT_GOAL := ci-flow
 
 all: ci-flow
@@ -146,8 +147,29 @@ ci-flow: check-flow check-floorplan check-floorplan-bad report
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb 2>&1 | tee $(FLOW_WORK)/early.log
 
-# ROOM FOR LATER TARGETS
-# bench, model and signoff go here.
+# VERIFICATION
+SIGNOFF_OUT = build/signoff
+
+model-check:
+	python3 model/dmt_model.py check
+
+# The vectors are committed with their generator, so a stale vector file fails here.
+cases-check:
+	python3 tests/gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run signoff/$(DESIGN).toml --only mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run signoff/$(DESIGN).toml --only coverage,faults -j $(NUM_CORES) --out $(SIGNOFF_OUT)/coverage
+
+verify: model-check cases-check bench mutants
+
+ci: verify ci-flow early
 
 clean:
 	rm -rf $(FLOW_WORK)
