@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # An own stage: one OpenROAD script in the flow's environment, logged under the database's name.
 openroad_stage = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
-.PHONY: all synth floorplan place report ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE \
+.PHONY: all synth floorplan place report layout-picture ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE \
         model-check cases-check bench mutants coverage verify ci
 .DEFAULT_GOAL := ci-flow
 
@@ -100,13 +100,14 @@ $(RESULTS)/3_2_place_scan.odb: $(STAMPS)/3_2_place_scan.sha | $(RESULTS)/3_1_pla
 	$(call openroad_stage,flow/scan_stitch.tcl)
 
 # repair_design and legalization are ORFS's own steps, which start from 3_3_place_gp.
-$(STAMPS)/3_place.sha: $(STAMPS)/3_2_place_scan.sha flow/global_connect.tcl FORCE
+$(STAMPS)/3_place.sha: $(STAMPS)/3_2_place_scan.sha flow/global_connect.tcl flow/repair_setup.tcl FORCE
 	$(content_hash)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/3_place.sha | $(RESULTS)/3_2_place_scan.odb
 	cp $(RESULTS)/3_2_place_scan.odb $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp
-	cp $(RESULTS)/3_5_place_dp.odb $@
+	$(ORFS) run RUN_SCRIPT=flow/repair_setup.tcl RUN_LOG_NAME_STEM=3_6_place_repair_setup
+	cp $(RESULTS)/3_6_place_repair_setup.odb $@
 	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
 
 place: $(RESULTS)/3_place.odb
@@ -122,6 +123,10 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb flow/write_def.tcl flow/layout_im
 
 report: $(REPORTS)/3_place_summary.rpt $(REPORTS)/3_place.png
 	cat $<
+
+# The committed picture in runs/ is written here and nowhere else.
+layout-picture: $(REPORTS)/3_place.png
+	cp $< runs/place.png
 
 # CHECKS
 MODE_SDC = constraints/dmt_tx.sdc constraints/func.sdc constraints/shift.sdc
@@ -145,7 +150,7 @@ check-floorplan-bad:
 ci-flow: check-flow check-floorplan check-floorplan-bad report
 
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb 2>&1 | tee $(FLOW_WORK)/early.log
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 
 # VERIFICATION
 SIGNOFF_OUT = build/signoff

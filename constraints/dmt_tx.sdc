@@ -83,11 +83,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # RESETS
-# Each reset carries the port budget of its own clock, although its assertion is asynchronous.
-set_input_delay {*}$at_clk -max [expr {0.4 * $clk_period}] [get_ports rst_n]
-set_input_delay {*}$at_clk -min 0.0 [get_ports rst_n]
-set_input_delay {*}$at_reg_clk -max [expr {0.4 * $reg_clk_period}] [get_ports reg_rst_n]
-set_input_delay {*}$at_reg_clk -min 0.0 [get_ports reg_rst_n]
+# A zero input delay only names each reset's clock. The one-period bound below times them, and a
+# port budget on top would leave a test-mode reset 1.4 ns to cross the block.
+set_input_delay {*}$at_clk 0.0 [get_ports rst_n]
+set_input_delay {*}$at_reg_clk 0.0 [get_ports reg_rst_n]
 
 # Both resets reach every domain through a reset synchronizer, or straight from the pin in test
 # mode. One clk period bounds every path from them, whatever clock captures it.

@@ -61,10 +61,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # RESETS
-set_input_delay {*}$at_clk -max $port_budget [get_ports rst_n]
-set_input_delay {*}$at_clk -min 0.0 [get_ports rst_n]
-set_input_delay {*}$at_reg_clk -max $port_budget [get_ports reg_rst_n]
-set_input_delay {*}$at_reg_clk -min 0.0 [get_ports reg_rst_n]
+# A zero input delay only names each reset's clock. The one-period bound below times them.
+set_input_delay {*}$at_clk 0.0 [get_ports rst_n]
+set_input_delay {*}$at_reg_clk 0.0 [get_ports reg_rst_n]
 
 # In test mode each reset drives its registers straight from the pin. One clk period bounds it.
 set reset_inputs [get_ports {rst_n reg_rst_n}]

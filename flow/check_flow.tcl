@@ -31,6 +31,15 @@ if { $messages != "" } {
   fail "$sdc: check_setup reports:\n$messages"
 }
 
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  utl::report [format "%s at %s: setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns" $sdc $corner \
+    [expr { [sta::worst_slack_scene $scene max] * 1e9 }] \
+    [expr { [sta::total_negative_slack_scene_cmd $scene max] * 1e9 }] \
+    [expr { [sta::worst_slack_scene $scene min] * 1e9 }]]
+}
+
 foreach clock [all_clocks] {
   if { [llength [all_registers -clock $clock]] == 0 } {
     fail "$sdc: clock [get_name $clock] reaches no register."

@@ -37,9 +37,19 @@ foreach corner {slow fast} {
     [expr { [sta::worst_slack_scene $scene min] * 1e9 }] \
     [expr { [sta::total_negative_slack_scene_cmd $scene min] * 1e9 }]]
 }
+
+# MACRO INPUT HOLD (DR-1)
+set macros [get_cells *.u_ram.u_macro]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+foreach corner {slow fast} {
+  utl::redirectStringBegin
+  report_checks -scenes $corner -path_delay min -to $macro_inputs -group_path_count 100000 \
+    -endpoint_path_count 1 -format end
+  set failing [regexp -all {VIOLATED} [utl::redirectStringEnd]]
+  puts $report "$corner: $failing of [llength $macro_inputs] macro inputs miss hold before the tree"
+}
 close $report
 
-set macros [get_cells *.u_ram.u_macro]
 set path_report $::env(REPORTS_DIR)/3_place_paths.rpt
 
 # WORST PATHS
