@@ -42,43 +42,49 @@ The flow's own SDC, with ``scan_en`` and ``test_mode`` free, missed by
   13 s) now sizes it. Hold is left alone there, because the SRAM input hold
   needs the real clock arrivals of the tree.
 
-Runs 2 and 3
-------------
+Runs 2 to 4
+-----------
 
-=============================  ============  ============  ============
-Figure                         Run 1         Run 2         Run 3
-=============================  ============  ============  ============
-Change                         first         reset budget  setup repair
-Placed instances               55,964        56,025        56,020
-Cell area (um2)                803,482       803,794       803,852
-Placed utilization             55.5%         55.5%         55.5%
-Setup WNS, func                +0.699 ns     +0.840 ns     +0.840 ns
-Setup WNS, flow SDC            -1.49 ns      -1.229 ns     +0.016 ns
-Setup WNS, shift               not run       +4.913 ns     +4.879 ns
-Setup TNS, func                0            0             0
-Hold WNS, func, slow / fast    -0.645 / -0.256  -0.648 / -0.256  -0.646 / -0.256
-Global route overflow          0             0             0
-Scan chains                    chain 7 fails  9 pass       9 pass
-=============================  ============  ============  ============
+Run 3 still placed one tie cell for every tied pin: 8,355 of its 56,020
+instances. They hold the SRAMs' BIST and mask inputs and the reset pins of the
+flops that have no reset in the RTL, since every flop of the kit has one. After
+global placement the flow now merges tie cells of one kind that lie in the
+same 30 um square, up to eight loads each, which removed 5,664 of them in
+run 4.
 
-The placed instances of run 3 are 34,877 logic cells, 5,412 scan flops, 7,376
-buffers, 8,355 tie cells and the 16 macros. The tie cells hold the SRAMs' BIST
-and mask inputs and the reset pins of the flops that have no reset in the RTL,
-one tie cell each.
+=============================  ================  ================  ================  ================
+Figure                         Run 1             Run 2             Run 3             Run 4
+=============================  ================  ================  ================  ================
+Change                         first             reset budget      setup repair      shared ties
+Placed instances               55,964            56,025            56,020            50,357
+Tie cells                      8,355             8,355             8,355             2,691
+Cell area (um2)                803,482           803,794           803,852           762,728
+Placed utilization             55.5%             55.5%             55.5%             55.0%
+Setup WNS, func                +0.699 ns         +0.840 ns         +0.840 ns         +0.833 ns
+Setup WNS, flow SDC            -1.49 ns          -1.229 ns         +0.016 ns         +0.031 ns
+Setup WNS, shift               not run           +4.913 ns         +4.879 ns         +4.922 ns
+Setup TNS, func                0                 0                 0                 0
+Hold WNS, slow / fast          -0.645 / -0.256   -0.648 / -0.256   -0.646 / -0.256   -0.644 / -0.255
+Global route overflow          0                 0                 0                 0
+Scan chains                    chain 7 fails     9 pass            9 pass            9 pass
+=============================  ================  ================  ================  ================
+
+The 50,357 instances of run 4 are 34,877 logic cells, 5,412 scan flops, 7,377
+buffers, 2,691 tie cells and the 16 macros, against about 30,000 planned.
 
 SRAM read and input hold (DR-1)
 -------------------------------
 
-The worst func path is a read from ``u_bank_1_1`` into its slice::
+The worst func path of run 4 is a read from ``u_bank_1_1`` into its slice::
 
-    u_bank_1_1.rdata[22]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.77    7.93    0.84 (MET)
+    u_bank_1_1.rdata[22]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.77    7.93    0.83 (MET)
 
 Clock to ``A_DOUT`` is 7.83 ns with the late derate, and the slice flop follows
-through one buffer. With ideal clocks, 1,056 of the 4,676 macro inputs miss
-hold at the slow corner and 1,050 at the fast corner, at worst on write
-data::
+through one buffer. With ideal clocks, 1,058 of the 4,676 macro inputs miss
+hold at the slow corner and 1,050 at the fast corner (run 4), at worst on
+write data::
 
-    u_bank_1_1.u_ram.u_macro/A_DIN[27] (RM_IHPSG13_2P_1024x32_c2_bm_bist)    0.95    0.31   -0.65 (VIOLATED)
+    u_bank_1_3.u_ram.u_macro/A_DIN[17] (RM_IHPSG13_2P_1024x32_c2_bm_bist)    0.95    0.31   -0.64 (VIOLATED)
 
 at the slow corner and -0.26 ns at the fast corner. This is the miss that the
 design review foresaw. The delay cells go in with the hold repair after the
@@ -89,4 +95,4 @@ Not run
 
 No clock tree, routing or IR drop analysis was run. Timing rests on
 placement estimates, the SRAM views are the kit's Liberty models, and the
-picture (``runs/place.png``, from ``make layout-picture``) shows run 3.
+picture (``runs/place.png``, from ``make layout-picture``) shows run 4.
