@@ -24,7 +24,7 @@ Placed instances (placement run 1)  55,964
 ==================================  ========
 
 The planned estimate was about 30,000 placed instances. With two multipliers
-the design placed 55,964 instances in the first placement run, 8,355 of them tie cells that were later shared (Placement of the full design, in runs/place.rst), of which the IFFT is about
+the design placed 55,964 instances in the first placement run, 8,355 of them tie cells that were later shared (run record "Placement of the full design"), of which the IFFT is about
 half (its unit synthesis gave 23,300 cells). A third multiplier would add
 about 5,000 more and move the count further from the estimate, so we keep
 ``FFT_MULTIPLIERS`` at 2 and build no radix-4 engine. The locked cell bar
