@@ -31,8 +31,8 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
-# The area script maps for delay on this kit, and the buffers that ABC adds are removed at the
-# floorplan, where the resizer rebuffers with placement in view.
+# ABC's area script gives the faster logic on this kit. The buffers that ABC adds are removed at
+# the floorplan, and the resizer buffers again with placement in view.
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
@@ -48,7 +48,8 @@ export PLACE_DENSITY = 0.45
 export OR_SEED = 1
 export POST_DETAIL_PLACE_TCL = flow/global_connect.tcl
 
-# LATER STAGES
+# ROUTING
+# Signals stay below TopMetal1, which carries the grid. Later stages read the same settings.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = flow/tracks.tcl

@@ -57,7 +57,9 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -format end > $p
 report_checks -scenes slow -path_delay max -fields {fanout} >> $path_report
 
 # SRAM READ PATHS AND MACRO INPUT HOLD
-report_checks -scenes slow -path_delay max -from $macros -group_path_count 10 -format end >> $path_report
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -from $macros -group_path_count 10 -format end >> $path_report
+}
 report_checks -scenes slow -path_delay max -from $macros >> $path_report
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay min -to $macros -group_path_count 10 -format end >> $path_report
