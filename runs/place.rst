@@ -80,7 +80,8 @@ The worst func path of run 4 is a read from ``u_bank_1_1`` into its slice::
     u_bank_1_1.rdata[22]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.77    7.93    0.83 (MET)
 
 Clock to ``A_DOUT`` is 7.83 ns with the late derate, and the slice flop follows
-through one buffer. With ideal clocks, 1,058 of the 4,676 macro inputs miss
+through one buffer. At the fast corner the same read arrives at 2.92 ns, with
+6.07 ns to spare. With ideal clocks, 1,058 of the 4,676 macro inputs miss
 hold at the slow corner and 1,050 at the fast corner (run 4), at worst on
 write data::
 
@@ -89,6 +90,14 @@ write data::
 at the slow corner and -0.26 ns at the fast corner. This is the miss that the
 design review foresaw. The delay cells go in with the hold repair after the
 clock tree.
+
+Repeatability
+-------------
+
+``make ci-flow`` in a fresh clone at commit 41372c8 rebuilt everything in
+11.5 minutes on 8 threads and gave the figures of run 4 to the last digit.
+Touching every source afterwards started no stage. ``make early`` on the
+placed database passed lock, sdc, constrained and exceptions in both modes.
 
 Not run
 -------
