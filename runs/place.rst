@@ -72,6 +72,26 @@ Scan chains                    chain 7 fails     9 pass            9 pass       
 The 50,357 instances of run 4 are 34,877 logic cells, 5,412 scan flops, 7,377
 buffers, 2,691 tie cells and the 16 macros, against about 30,000 planned.
 
+Where the units landed
+----------------------
+
+The placer was given no regions. The mean position of each unit's registers
+in run 4 (core from 10 to 3,572 um east and 11 to 2,385 um north) follows the
+plan:
+
+==========  =========  ======================  ====================================
+Unit        Registers  Mean position (um)      Plan
+==========  =========  ======================  ====================================
+u_regs      406        1,613 / 1,610           band U, under the gate
+u_fft       2,141      1,876 / 1,373           centre of band U and the spine
+u_trellis   956        1,102 / 593             band L, west
+u_mapper    849        1,887 / 604             band L, west of centre
+u_ext       418        2,741 / 918             band L, east, beside the window RAM
+==========  =========  ======================  ====================================
+
+The IFFT sits lower than band U, in the spine between rows 2 and 3, where it
+reaches both the row 1 and row 4 buffers.
+
 SRAM read and input hold (DR-1)
 -------------------------------
 
