@@ -262,8 +262,15 @@ Hermitian extension of the bins (X[8,192 - k] = conj(X[k])), with the bins
 times (1 + j) at k = 0.
 
 ``FFT_MULTIPLIERS`` is 2: two butterflies a cycle with one complex multiplier
-each. A radix-4 engine with three multipliers (10,500 cycles, base-4 output
-order) is accepted by the requirements but is not built.
+each, each built from three real products. A radix-4 engine with three
+multipliers (10,500 cycles, base-4 output order) is accepted by the
+requirements but is not built, because the first synthesis already placed
+well above the 30,000-instance estimate (run record "Trial synthesis and the
+multiplier count"). The transform takes 14,454 cycles.
+
+On a full-load random symbol (1,024 pairs of 2 to 15 bits, SCALE 0x1555,
+β = 128) the fixed-point chain gives 66.2 dB SQNR against a floating-point
+transform of the same bins, as the model's check measures.
 
 Extension
 ---------
