@@ -16,32 +16,32 @@ All ports but the register port are on ``clk``. Every data port is registered
 next to its pin. An input is sampled at the rising edge of its clock, and an
 output changes only just after a rising edge.
 
-=============  ====  =====  =========  ===================================================
-Port           Dir   Width  Clock      Function
-=============  ====  =====  =========  ===================================================
-clk            in    1                 core clock, 105.984 MHz
-reg_clk        in    1                 register port clock, 50 MHz, asynchronous to clk
-rst_n          in    1                 core reset, active low
-reg_rst_n      in    1                 register port reset, active low
-scan_en        in    1                 scan shift enable, also opens every clock gate
-test_mode      in    1                 routes each reset past its synchronizer
-scan_in        in    9                 scan chain inputs (eight on clk, one on reg_clk)
-scan_out       out   9                 scan chain outputs
-frm_data       in    32   clk         framer word
-frm_valid      in    1    clk         framer word present
-frm_sof        in    1    clk         first word of a symbol
-frm_sync       in    1    clk         with frm_sof, the symbol is a sync symbol
-frm_ready      out   1    clk         the transmitter takes a word in this cycle
-smp_data       out   16   clk         sample, two's complement
-smp_valid      out   1    clk         smp_data holds a new sample
-reg_req        in    1    reg_clk     register request
-reg_write      in    1    reg_clk     1 for a write, 0 for a read
-reg_addr       in    14   reg_clk     word address
-reg_wdata      in    32   reg_clk     write data
-reg_ack        out   1    reg_clk     register acknowledge
-reg_rdata      out   32   reg_clk     read data, valid while reg_ack is high
-sym_strobe     in    1    clk         symbol strobe from the modem's timing
-=============  ====  =====  =========  ===================================================
+==========  ===  =====  =======  ================================================
+Port        Dir  Width  Clock    Function
+==========  ===  =====  =======  ================================================
+clk         in   1               core clock, 105.984 MHz
+reg_clk     in   1               register port clock, 50 MHz, asynchronous to clk
+rst_n       in   1               core reset, active low
+reg_rst_n   in   1               register port reset, active low
+scan_en     in   1               scan shift enable, also opens every clock gate
+test_mode   in   1               routes each reset past its synchronizer
+scan_in     in   9               scan chain inputs (eight on clk, one on reg_clk)
+scan_out    out  9               scan chain outputs
+frm_data    in   32     clk      framer word
+frm_valid   in   1      clk      framer word present
+frm_sof     in   1      clk      first word of a symbol
+frm_sync    in   1      clk      with frm_sof, the symbol is a sync symbol
+frm_ready   out  1      clk      the transmitter takes a word in this cycle
+smp_data    out  16     clk      sample, two's complement
+smp_valid   out  1      clk      smp_data holds a new sample
+reg_req     in   1      reg_clk  register request
+reg_write   in   1      reg_clk  1 for a write, 0 for a read
+reg_addr    in   14     reg_clk  word address
+reg_wdata   in   32     reg_clk  write data
+reg_ack     out  1      reg_clk  register acknowledge
+reg_rdata   out  32     reg_clk  read data, valid while reg_ack is high
+sym_strobe  in   1      clk      symbol strobe from the modem's timing
+==========  ===  =====  =======  ================================================
 
 Scan ports are inactive in functional mode (``scan_en`` and ``test_mode`` low,
 ``scan_out`` undefined).

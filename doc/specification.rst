@@ -50,14 +50,14 @@ SRAMs sit inside the slice modules behind wrappers (``dmt_sram_2p_1024x32``,
 ``dmt_sram_1p_1024x64``, ``dmt_sram_1p_1024x32``, ``dmt_sram_1p_256x32``),
 always as instance ``u_ram``. The macro inside a wrapper is ``u_macro``.
 
-==============================  ===============================  =====  ==============================================
-Instance                        Macro                            Count  Contents
-==============================  ===============================  =====  ==============================================
-``u_bank_<b>_<l>.u_ram``        RM_IHPSG13_2P_1024x32_c2_bm_bist 12     symbol buffers 0 to 2, lanes 0 to 3
-``u_tone_0.u_ram``, ``_1``      RM_IHPSG13_1P_1024x64_c2_bm_bist 2      tone tables, active and shadow
-``u_twiddle.u_ram``             RM_IHPSG13_1P_1024x32_c2_bm_bist 1      cos and sin of 2πk/8192, k = 1 to 1,024
-``u_window.u_ram``              RM_IHPSG13_1P_256x32_c2_bm_bist  1      window coefficient and stored suffix sample
-==============================  ===============================  =====  ==============================================
+==========================  ================================  =====  ===========================================
+Instance                    Macro                             Count  Contents
+==========================  ================================  =====  ===========================================
+``u_bank_<b>_<l>.u_ram``    RM_IHPSG13_2P_1024x32_c2_bm_bist  12     symbol buffers 0 to 2, lanes 0 to 3
+``u_tone_0.u_ram``, ``_1``  RM_IHPSG13_1P_1024x64_c2_bm_bist  2      tone tables, active and shadow
+``u_twiddle.u_ram``         RM_IHPSG13_1P_1024x32_c2_bm_bist  1      cos and sin of 2πk/8192, k = 1 to 1,024
+``u_window.u_ram``          RM_IHPSG13_1P_256x32_c2_bm_bist   1      window coefficient and stored suffix sample
+==========================  ================================  =====  ===========================================
 
 The bit-mask and BIST inputs are tied off, except the window RAM's mask, which
 lets a coefficient be written without touching the stored suffix. ``A_DLY``
@@ -344,44 +344,44 @@ the tone tables).
 The port lists are those of ``rtl/dmt_tx.sv``. The table gives the meaning and
 timing of each internal signal.
 
-=========================  ==========  ================================================================
-Signal                     From, to    Meaning
-=========================  ==========  ================================================================
-tx_enable                  regs, seq   CTRL.ENABLE as accepted (level)
-running, waiting           seq, regs   live status
-boundary                   seq         one-cycle pulse in cycle 0 of every period while running
-buffer_role[2b+1:2b]       seq, banks  role of buffer b: 0 idle, 1 fill, 2 transform, 3 drain
-fill_buffer etc.           seq         index of the buffer in each role
-fill_go                    seq         pulse in cycle 0: start of fill (clear, grants, walk)
-fill_open                  seq         high from cycle 0 to cycle 25,344: framer words accepted
-fill_done                  mapper      pulse when the last bin of the fill has been written
-transform_go               seq         pulse in cycle 0 when the transform buffer is flagged
-transform_busy             fft         high from transform_go until the last write
-drain_go                   seq         pulse in cycle 0 when the drain buffer is flagged
-drain_stop                 seq         pulse at the boundary that disables: send the tail
-extension_busy             ext         high while a symbol or tail is being sent
-strobe_error               seq         pulse: STROBE event
-underrun, framing_error    trellis     pulses: UNDERRUN, FRAMING events
-fft_saturation             fft         pulse: SATURATION event
-extension_saturation       ext         pulse: SATURATION event
-sync_flag_seen             trellis     pulse: a sync word with its flag set has been taken
-active_table               regs        index of the active tone table
-active_pairs, active_words regs        P and W of the active table
-scale, window_length       regs        SCALE and WINDOW registers
-mapper_ready               mapper      high once the clear of the current fill is complete
-pair_*                     trellis     one pair a cycle while pair_valid: sync symbol, sync flag, last
-                                       pair, and for each tone index, bits, gain and value
-walk_en, walk_addr         trellis     read of the active tone table (read latency 3, rdata of the
-                                       active slice)
-tone_host_*                regs        access to the shadow tone table (the slice that is not active
-                                       serves it), read data in cycle c + 3
-map_a_*, map_b_*           mapper      bank writes, lane buses
-fft_a_*                    fft         bank reads on port A, lane buses
-fft_b_*                    fft         bank writes on port B, lane buses
-ext_a_*                    ext         bank reads on port A, lane buses
-bank_rdata                 banks       port A read data of buffer b lane l at [32(4b+l)+31 : 32(4b+l)]
-gate_*_on                  seq         clock-gate enables, set by reset and while slice_rst_n is low
-=========================  ==========  ================================================================
+==========================  ==========  ===============================================================
+Signal                      From, to    Meaning
+==========================  ==========  ===============================================================
+tx_enable                   regs, seq   CTRL.ENABLE as accepted (level)
+running, waiting            seq, regs   live status
+boundary                    seq         one-cycle pulse in cycle 0 of every period while running
+buffer_role[2b+1:2b]        seq, banks  role of buffer b: 0 idle, 1 fill, 2 transform, 3 drain
+fill_buffer etc.            seq         index of the buffer in each role
+fill_go                     seq         pulse in cycle 0: start of fill (clear, grants, walk)
+fill_open                   seq         high from cycle 0 to cycle 25,344: framer words accepted
+fill_done                   mapper      pulse when the last bin of the fill has been written
+transform_go                seq         pulse in cycle 0 when the transform buffer is flagged
+transform_busy              fft         high from transform_go until the last write
+drain_go                    seq         pulse in cycle 0 when the drain buffer is flagged
+drain_stop                  seq         pulse at the boundary that disables: send the tail
+extension_busy              ext         high while a symbol or tail is being sent
+strobe_error                seq         pulse: STROBE event
+underrun, framing_error     trellis     pulses: UNDERRUN, FRAMING events
+fft_saturation              fft         pulse: SATURATION event
+extension_saturation        ext         pulse: SATURATION event
+sync_flag_seen              trellis     pulse: a sync word with its flag set has been taken
+active_table                regs        index of the active tone table
+active_pairs, active_words  regs        P and W of the active table
+scale, window_length        regs        SCALE and WINDOW registers
+mapper_ready                mapper      high once the clear of the current fill is complete
+pair_*                      trellis     one pair a cycle while pair_valid: sync symbol, sync flag, last
+                                        pair, and for each tone index, bits, gain and value
+walk_en, walk_addr          trellis     read of the active tone table (read latency 3, rdata of the
+                                        active slice)
+tone_host_*                 regs        access to the shadow tone table (the slice that is not active
+                                        serves it), read data in cycle c + 3
+map_a_*, map_b_*            mapper      bank writes, lane buses
+fft_a_*                     fft         bank reads on port A, lane buses
+fft_b_*                     fft         bank writes on port B, lane buses
+ext_a_*                     ext         bank reads on port A, lane buses
+bank_rdata                  banks       port A read data of buffer b lane l at [32(4b+l)+31 : 32(4b+l)]
+gate_*_on                   seq         clock-gate enables, set by reset and while slice_rst_n is low
+==========================  ==========  ===============================================================
 
 Floorplan
 ---------
