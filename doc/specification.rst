@@ -392,19 +392,36 @@ and the logic bands are sparse. All macros stay in N or FS orientation,
 because their supply pins run on Metal4 and the grid crosses them with Metal5.
 All their signal pins are on the bottom edge.
 
-=================================  ==============================================  =========================
-Row (north to south)               Macros, west to east                            Orientation, pins facing
-=================================  ==============================================  =========================
-1, at the north edge less a 60 um  buffer 0 lanes 0 and 1, 200 um gap, twiddle,   N, south into band U
-pin band                           buffer 0 lanes 2 and 3
-band U, about 430 um               IFFT at the centre, register port under the gap
-2                                  buffer 1 lanes 0 and 1, 300 um spine, buffer 1  FS, north into band U
-                                   lanes 2 and 3
-3, 10 um below row 2               tone tables 0 and 1, spine, window RAM          N, south into band L
-band L, about 360 um               trellis and mapper at the west, extension at
-                                   the east
-4, at the south edge               buffer 2 lanes 0 to 3                           FS, north into band L
-=================================  ==============================================  =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Row (north to south)
+     - Macros, west to east
+     - Orientation, pins facing
+   * - 1, at the north edge less a 60 um pin band
+     - buffer 0 lanes 0 and 1, gap (343 um as placed), twiddle, buffer 0 lanes
+       2 and 3
+     - N, south into band U
+   * - band U (442 um as placed)
+     - IFFT at the centre, register port under the gap
+     -
+   * - 2
+     - buffer 1 lanes 0 and 1, spine (780 um as placed), buffer 1 lanes 2 and 3
+     - FS, north into band U
+   * - 3, 10 um below row 2
+     - tone tables 0 and 1, spine, window RAM
+     - N, south into band L
+   * - band L (370 um as placed)
+     - trellis and mapper at the west, extension at the east
+     -
+   * - 4, at the south edge
+     - buffer 2 lanes 0 to 3
+     - FS, north into band L
+
+The lanes sit flush with the core's east and west edges, so the gap in row 1
+and the spine are wider than the 200 um and 300 um first planned, and the
+centre of row 4 stays empty.
 
 Rows 2 and 3 face each other with their top edges, where the Metal4 supply
 pins of both run to the edge, so they keep a 10 um gap under a placement
