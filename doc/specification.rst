@@ -162,7 +162,7 @@ Constellation. A b-bit value v gives the odd-integer point (x, y):
   (v_(b-2) ... v0), each b/2 bits; x = 2X + 1 and y = 2Y + 1.
 * b odd, b >= 3: X is (v_(b-1) v_(b-3) ... v0), (b + 1)/2 bits, and Y is
   (v_(b-2) ... v1), (b - 1)/2 bits; x = 2X + 1, y = 2Y + 1. With
-  s = 2^((b-1)/2), a point with |x| > 3s/2 is moved to x' = y - s (y > 0) or
+  s = 2^((b-1)/2), a point with abs(x) > 3s/2 is moved to x' = y - s (y > 0) or
   y + s (y < 0), and y' = x - s/2 (x > 0) or x + s/2 (x < 0). This gives the
   cross constellations for b >= 5 (largest coordinate 191 at b = 15) and an
   8-point rectangle at b = 3.
