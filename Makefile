@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 openroad_stage = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 .PHONY: all synth floorplan place report layout-picture ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE \
-        model-check cases-check bench mutants coverage verify ci
+        model-check cases-check bench mutants coverage verify ci scan-check reset-check
 .DEFAULT_GOAL := ci-flow
 
 all: ci-flow
@@ -171,6 +171,31 @@ mutants:
 
 coverage:
 	signoff run signoff/$(DESIGN).toml --only coverage,faults -j $(NUM_CORES) --out $(SIGNOFF_OUT)/coverage
+
+# SCAN AND RESET SIMULATION
+# Neither target rebuilds the flow. SCAN_DB can name any database from the stitched placement on.
+DFT_WORK = build/dft
+SCAN_DB ?= $(RESULTS)/3_place.odb
+
+# A copy of the netlist with one scan link tied low must fail in the trace and in the shift.
+scan-check:
+	python3 scripts/scan_shift.py $(SCAN_DB) --stitch-log $(LOGS)/3_2_place_scan.log --work $(DFT_WORK)/scan
+	python3 tests/dft/cut_scan_link.py $(DFT_WORK)/scan/netlist.v $(DFT_WORK)/scan_cut.v 2000
+	! python3 scripts/scan_shift.py $(DFT_WORK)/scan_cut.v --stitch-log $(LOGS)/3_2_place_scan.log \
+	  --work $(DFT_WORK)/scan_cut > $(DFT_WORK)/scan_cut.log
+	grep -q "scan_out does not repeat scan_in" $(DFT_WORK)/scan_cut.log
+
+# The RTL with the reset of the front end's request flop deleted must leave reg_ack unknown.
+reset-check:
+	scripts/reset_xcheck.sh $(DFT_WORK)/reset_rtl rtl
+	scripts/reset_xcheck.sh $(DFT_WORK)/reset_synth $(RESULTS)/1_2_yosys.v
+	rm -rf $(DFT_WORK)/reset_bad
+	mkdir -p $(DFT_WORK)/reset_bad/rtl
+	cp rtl/*.sv $(DFT_WORK)/reset_bad/rtl
+	sed -i '/^ *front_req <= 1.b0;$$/d' $(DFT_WORK)/reset_bad/rtl/dmt_regs_front.sv
+	! cmp -s rtl/dmt_regs_front.sv $(DFT_WORK)/reset_bad/rtl/dmt_regs_front.sv
+	! scripts/reset_xcheck.sh $(DFT_WORK)/reset_bad/work $(DFT_WORK)/reset_bad/rtl > $(DFT_WORK)/reset_bad.log
+	grep -q "reg_ack=x" $(DFT_WORK)/reset_bad.log
 
 verify: model-check cases-check bench mutants
 
