@@ -58,6 +58,10 @@ Closed, at the commits above:
   synthesized netlist from random and all-ones starts (sign-off's gatesim on
   the synthesized netlist). The bench figures meet their goals.
 - Mutants over both draws, and three deliberate faults that the bench catches.
+- Scan shift through all nine chains of the placed database (eight of 659 or
+  660 flops on `clk`, one of 138 on `reg_clk`), and a four-state Icarus run in
+  which no control output is unknown after reset, on the RTL and the
+  synthesized netlist (run record "Scan shift and reset checks").
 - Constraints for `func` and `shift`, and the flow through global placement:
   floorplan by rows, macros and pins by script, power grid, scan replacement
   and stitching into nine chains, placement with no global-route overflow and
@@ -79,9 +83,10 @@ Open:
   zero-delay simulation. The synchronized assertion for SRAM inputs, gate
   enables and write strobes (DR-13) rests on the structure alone until the
   crossings check runs on the final netlist.
-- Scan shift simulation, the four-state reset simulation, and the skew,
-  hold-buffer, utilization and idle power scripts belong to the sign-off pass
-  and have not been written yet.
+- The skew, hold-buffer, utilization and idle power scripts belong to the
+  sign-off pass. The scan shift and four-state reset simulations exist
+  (`make scan-check`, `make reset-check`) but have run only on the placed
+  database and the synthesized netlist, not on a final layout.
 
 ## Layout of the repository
 
