@@ -61,7 +61,7 @@ Closed, at the commits above:
 - Scan shift through all nine chains of the placed database (eight of 659 or
   660 flops on `clk`, one of 138 on `reg_clk`), and a four-state Icarus run in
   which no control output is unknown after reset, on the RTL and the
-  synthesized netlist (run record "Scan shift and reset checks").
+  synthesized netlist (run record "Scan shift and reset simulation").
 - Constraints for `func` and `shift`, and the flow through global placement:
   floorplan by rows, macros and pins by script, power grid, scan replacement
   and stitching into nine chains, placement with no global-route overflow and
