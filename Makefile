@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # An own stage: one OpenROAD script in the flow's environment, logged under the database's name.
 openroad_stage = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
-.PHONY: all synth floorplan place report layout-picture ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE \
+.PHONY: all synth floorplan place cts grt check-clock-tree-bad report layout-picture ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE \
         model-check cases-check bench mutants coverage verify ci scan-check reset-check
 .DEFAULT_GOAL := ci-flow
 
@@ -111,6 +111,45 @@ $(RESULTS)/3_place.odb: $(STAMPS)/3_place.sha | $(RESULTS)/3_2_place_scan.odb
 	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
 
 place: $(RESULTS)/3_place.odb
+
+# CLOCK TREE
+include flow/cts.mk
+
+$(STAMPS)/4_cts.sha: $(STAMPS)/3_place.sha flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl constraints/dmt_tx.sdc FORCE
+	$(content_hash)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.sha | $(RESULTS)/3_place.odb
+	$(ORFS) $(CTS_SETTINGS) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# GLOBAL ROUTE
+$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_cts.sha flow/global_route.tcl FORCE
+	$(content_hash)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha | $(RESULTS)/4_cts.odb
+	$(call openroad_stage,flow/global_route.tcl)
+
+# Tree figures at the slow corner, on global-route parasitics, against the limits of the
+# specification.
+$(REPORTS)/5_1_grt_clock.rpt: $(RESULTS)/5_1_grt.odb scripts/clock_tree_check.tcl
+	$(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_tree_check CLOCK_DB=$< CLOCK_SPEF=$(RESULTS)/5_1_grt_slow.spef \
+	  CLOCK_REPORT=$@.new
+	mv $@.new $@
+
+grt: $(REPORTS)/5_1_grt_clock.rpt
+	cat $(REPORTS)/5_1_grt_summary.rpt $<
+
+# The tree check must fail on a skew limit of 10 ps, and on a database that is not there.
+CLOCK_CHECK = $(ORFS) run RUN_SCRIPT=scripts/clock_tree_check.tcl CLOCK_SDC=constraints/dmt_tx.sdc
+
+check-clock-tree-bad: $(RESULTS)/5_1_grt.odb
+	! $(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_tree_check_tight CLOCK_DB=$< SKEW_LIMIT=0.01 \
+	  CLOCK_REPORT=$(REPORTS)/clock_tree_check_tight.rpt
+	grep -q "skew over all sinks .* FAIL" $(REPORTS)/clock_tree_check_tight.rpt
+	! $(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_tree_check_missing CLOCK_DB=$(RESULTS)/missing.odb \
+	  CLOCK_REPORT=$(REPORTS)/clock_tree_check_missing.rpt
+	grep -q "FLW-0502" $(LOGS)/clock_tree_check_missing.log
 
 # REPORTS
 # Slack by corner in func mode, SRAM read and input hold paths, congestion, and the layout picture.

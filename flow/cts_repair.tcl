@@ -1,0 +1,112 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each macro joins the leaf net of its slice, within 500 um of its clock pin and with room under
+# the fanout limit of 8, whose flops are clocked closest to 0.1 ns before the slice's latest flop.
+# Failing that, it joins the nearest leaf net of its slice that has room.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+foreach record $::sram_clock_pins {
+  lassign $record name pins flops
+  set macro [$block findInst $name]
+  lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+  set nets {}
+  foreach flop $flops {
+    lappend nets [[[$block findInst $flop] findITerm CLK] getNet]
+  }
+  set nets [lsort -unique $nets]
+  set latest 0.0
+  foreach net $nets {
+    set clock_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    set arrival($net) [get_property [lindex $clock_pins 0] arrival_max_rise]
+    foreach clock_pin $clock_pins {
+      set latest [expr { max($latest, [get_property $clock_pin arrival_max_rise]) }]
+    }
+  }
+  set target [expr { $latest - 0.1 }]
+  set chosen ""
+  set best ""
+  set nearest ""
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [llength [$net getITerms]] - 1 + [llength $pins] > 8 } {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr { hypot($x - $pin_x, $y - $pin_y) / $dbu }]
+    if { $nearest == "" || $distance < $nearest_distance } {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    set miss [expr { abs($arrival($net) - $target) }]
+    if { $distance <= 500 && ($best == "" || $miss < $best) } {
+      set best $miss
+      set chosen $net
+      set chosen_distance $distance
+    }
+  }
+  if { $chosen == "" && $nearest != "" } {
+    set chosen $nearest
+    set chosen_distance $nearest_distance
+    set best [expr { abs($arrival($nearest) - $target) }]
+  }
+  if { $chosen == "" } {
+    utl::error FLW 411 "No leaf net of the slice of $name has room for its clock pins."
+  }
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $chosen
+  }
+  utl::report [format "%-26s on %-36s %3.0f um from its driver, %.3f ns from the target" $name \
+    [$chosen getName] $chosen_distance $best]
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port delays are taken again from the mean clock arrival, now over propagated clocks.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# SRAM INPUT DELAY CELLS (DR-1)
+# Every address, data and mask pin gets one sg13g2_dlygate4sd3_1 and every enable one
+# sg13g2_dlygate4sd1_1, next to the pin. Tied pins are left alone.
+set inserted 0
+foreach pin [get_pins -of_objects [get_cells *.u_ram.u_macro] -filter "direction == input"] {
+  set port [get_property $pin lib_pin_name]
+  if { [regexp {^[AB]_(ADDR|DIN|BM)\[} $port] } {
+    set cell sg13g2_dlygate4sd3_1
+  } elseif { [regexp {^[AB]_(MEN|WEN|REN)$} $port] } {
+    set cell sg13g2_dlygate4sd1_1
+  } else {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $drivers] != 1 } {
+    continue
+  }
+  if { [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]] } {
+    continue
+  }
+  insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name sram_hold -net_name sram_hold_net
+  incr inserted
+}
+utl::report "$inserted delay cells inserted at SRAM inputs."
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  utl::report [format "%s after repair: setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns, TNS %.2f ns" $corner \
+    [expr { [sta::worst_slack_scene $scene max] * 1e9 }] \
+    [expr { [sta::total_negative_slack_scene_cmd $scene max] * 1e9 }] \
+    [expr { [sta::worst_slack_scene $scene min] * 1e9 }] \
+    [expr { [sta::total_negative_slack_scene_cmd $scene min] * 1e9 }]]
+}

@@ -1,0 +1,137 @@
+# SETTINGS
+set limits {
+  INSERTION_LIMIT 3.0
+  SKEW_LIMIT 0.6
+  SPREAD_LIMIT 0.4
+  ADVANCE_LIMIT 0.2
+  HOLD_AREA_LIMIT 10.0
+}
+foreach { name value } $limits {
+  if { [info exists ::env($name)] } {
+    set value $::env($name)
+  }
+  set limit($name) $value
+}
+foreach name {CLOCK_DB CLOCK_SDC CLOCK_REPORT SLOW_LIB_FILES} {
+  if { ![info exists ::env($name)] } {
+    utl::error FLW 501 "$name is not set."
+  }
+}
+foreach file [concat $::env(CLOCK_DB) $::env(CLOCK_SDC) $::env(SLOW_LIB_FILES)] {
+  if { ![file readable $file] } {
+    utl::error FLW 502 "$file cannot be read."
+  }
+}
+
+# SLOW CORNER
+# One corner is loaded, so every arrival below is the slow corner's.
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(CLOCK_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if { [info exists ::env(CLOCK_SPEF)] } {
+  if { ![file readable $::env(CLOCK_SPEF)] } {
+    utl::error FLW 503 "$::env(CLOCK_SPEF) cannot be read."
+  }
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "global route ($::env(CLOCK_SPEF))"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+set report [open $::env(CLOCK_REPORT) w]
+set failures 0
+proc check { figure value limit } {
+  global report failures
+  set verdict [expr { $value <= $limit ? "pass" : "FAIL" }]
+  puts $report [format "%-44s %8.3f  limit %6.2f  %s" $figure $value $limit $verdict]
+  if { $verdict == "FAIL" } {
+    incr failures
+  }
+}
+puts $report "[file tail $::env(CLOCK_DB)], slow corner, parasitics from $parasitics"
+
+# ARRIVALS BY CLOCK
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival == "" } {
+      utl::error FLW 504 "[get_full_name $pin] has no arrival."
+    }
+    set cell [get_cells -of_objects $pin]
+    if { [string match RM_IHPSG13_* [get_property $cell ref_name]] } {
+      lappend macros [list [get_full_name $pin] $arrival]
+    } else {
+      lappend registers [list [get_full_name $pin] $arrival]
+    }
+  }
+  if { [llength $registers] == 0 } {
+    utl::error FLW 505 "Clock $clock_name reaches no register."
+  }
+  set register_arrivals [lsort -real [lmap item $registers { lindex $item 1 }]]
+  set all_arrivals [lsort -real [concat $register_arrivals [lmap item $macros { lindex $item 1 }]]]
+  puts $report [format "%s: %d registers, %d macro clock pins" $clock_name [llength $registers] [llength $macros]]
+  check "$clock_name insertion delay (ns)" [lindex $all_arrivals end] $limit(INSERTION_LIMIT)
+  check "$clock_name skew over all sinks (ns)" \
+    [expr { [lindex $all_arrivals end] - [lindex $all_arrivals 0] }] $limit(SKEW_LIMIT)
+  check "$clock_name register spread (ns)" \
+    [expr { [lindex $register_arrivals end] - [lindex $register_arrivals 0] }] $limit(SPREAD_LIMIT)
+
+  # Macro advance is the latest slice flop less the macro clock pin. A negative figure means the
+  # macro is clocked after all its slice flops.
+  foreach item $macros {
+    lassign $item pin arrival
+    set prefix [string range $pin 0 [string first ".u_ram." $pin]]
+    set latest ""
+    foreach register $registers {
+      if { [string first $prefix [lindex $register 0]] == 0 } {
+        set time [lindex $register 1]
+        if { $latest == "" || $time > $latest } {
+          set latest $time
+        }
+      }
+    }
+    if { $latest == "" } {
+      utl::error FLW 506 "$pin has no slice flop on $clock_name."
+    }
+    check "$pin advance (ns)" [expr { $latest - $arrival }] $limit(ADVANCE_LIMIT)
+  }
+}
+
+# HOLD CELLS
+# Hold cells are the delay cells and the buffers that hold repair names hold*.
+set block [ord::get_db_block]
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    continue
+  }
+  set area [expr { double([$master getWidth]) * [$master getHeight] }]
+  set cell_area [expr { $cell_area + $area }]
+  if { [string match sg13g2_dlygate* [$master getName]] || [string match hold* [$inst getName]] } {
+    set hold_area [expr { $hold_area + $area }]
+    incr hold_cells
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+puts $report [format "%d hold cells, %.0f um2 of %.0f um2 of standard cells" $hold_cells \
+  [expr { $hold_area / $dbu / $dbu }] [expr { $cell_area / $dbu / $dbu }]]
+check "hold-cell area (% of standard cells)" [expr { 100.0 * $hold_area / $cell_area }] $limit(HOLD_AREA_LIMIT)
+
+close $report
+utl::report [exec cat $::env(CLOCK_REPORT)]
+if { $failures > 0 } {
+  utl::error FLW 507 "$failures clock tree figures over their limits."
+}
+utl::report "Clock tree figures within their limits."
