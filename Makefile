@@ -140,11 +140,15 @@ $(REPORTS)/5_1_grt_clock.rpt: $(RESULTS)/5_1_grt.odb scripts/clock_tree_check.tc
 grt: $(REPORTS)/5_1_grt_clock.rpt
 	cat $(REPORTS)/5_1_grt_summary.rpt $<
 
-# The tree check must fail on a skew limit of 10 ps, and on a database that is not there.
+# With every limit opened to 10 the tree check passes, and a skew limit of 10 ps alone must then
+# fail it, as must a database that is not there.
 CLOCK_CHECK = $(ORFS) run RUN_SCRIPT=scripts/clock_tree_check.tcl CLOCK_SDC=constraints/dmt_tx.sdc
+OPEN_LIMITS = INSERTION_LIMIT=10 SKEW_LIMIT=10 SPREAD_LIMIT=10 ADVANCE_LIMIT=10 HOLD_AREA_LIMIT=10
 
 check-clock-tree-bad: $(RESULTS)/5_1_grt.odb
-	! $(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_tree_check_tight CLOCK_DB=$< SKEW_LIMIT=0.01 \
+	$(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_tree_check_open CLOCK_DB=$< $(OPEN_LIMITS) \
+	  CLOCK_REPORT=$(REPORTS)/clock_tree_check_open.rpt
+	! $(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_tree_check_tight CLOCK_DB=$< $(OPEN_LIMITS) SKEW_LIMIT=0.01 \
 	  CLOCK_REPORT=$(REPORTS)/clock_tree_check_tight.rpt
 	grep -q "skew over all sinks .* FAIL" $(REPORTS)/clock_tree_check_tight.rpt
 	! $(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_tree_check_missing CLOCK_DB=$(RESULTS)/missing.odb \

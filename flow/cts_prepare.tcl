@@ -25,9 +25,9 @@ proc inside_macro { x y } {
 }
 
 # ROOT-LEVEL GATES
-# The gates sit around the die centre, where the trunk from the north pin ends, each 40 um out
-# towards the centroid of its sinks so that they do not pile up. Where that falls on a macro, a
-# gate is pulled back to the centre in 10 um steps until it is 20 um clear of every macro.
+# Each gate goes to the centroid of its sinks, which is where the tree builder moves it in any
+# case. Fixed at the die centre, the gates cost 1.0 ns of insertion delay. Where a centroid falls
+# on a macro, the gate is pulled towards the die centre in 10 um steps until it is 20 um clear.
 foreach name {front fft ext buffer_0 buffer_1 buffer_2} {
   set gate [$block findInst "u_cg_$name.u_gate"]
   if { $gate == "NULL" } {
@@ -44,16 +44,13 @@ foreach name {front fft ext buffer_0 buffer_1 buffer_2} {
       incr sinks
     }
   }
-  set sink_x [expr { $sum_x / $sinks }]
-  set sink_y [expr { $sum_y / $sinks }]
-  set length [expr { max(hypot($sink_x - $centre_x, $sink_y - $centre_y), 1.0) }]
-  set x [expr { $centre_x + ($sink_x - $centre_x) * 40.0 * $dbu / $length }]
-  set y [expr { $centre_y + ($sink_y - $centre_y) * 40.0 * $dbu / $length }]
+  set x [expr { $sum_x / $sinks }]
+  set y [expr { $sum_y / $sinks }]
   set steps 0
   while { [inside_macro $x $y] } {
     set length [expr { hypot($centre_x - $x, $centre_y - $y) }]
     if { $length < 10.0 * $dbu || [incr steps] > 1000 } {
-      utl::error FLW 403 "No free place near the die centre for u_cg_$name."
+      utl::error FLW 403 "No free place for u_cg_$name between its sinks and the die centre."
     }
     set x [expr { $x + ($centre_x - $x) * 10.0 * $dbu / $length }]
     set y [expr { $y + ($centre_y - $y) * 10.0 * $dbu / $length }]

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Each macro joins the leaf net of its slice, within 500 um of its clock pin and with room under
+# Each macro joins the leaf net of its slice, within 200 um of its clock pin and with room under
 # the fanout limit of 8, whose flops are clocked closest to 0.1 ns before the slice's latest flop.
 # Failing that, it joins the nearest leaf net of its slice that has room.
 set_propagated_clock [all_clocks]
@@ -40,7 +40,7 @@ foreach record $::sram_clock_pins {
       set nearest_distance $distance
     }
     set miss [expr { abs($arrival($net) - $target) }]
-    if { $distance <= 500 && ($best == "" || $miss < $best) } {
+    if { $distance <= 200 && ($best == "" || $miss < $best) } {
       set best $miss
       set chosen $net
       set chosen_distance $distance
@@ -69,7 +69,8 @@ read_sdc $::env(FLOW_SDC)
 
 # SRAM INPUT DELAY CELLS (DR-1)
 # Every address, data and mask pin gets one sg13g2_dlygate4sd3_1 and every enable one
-# sg13g2_dlygate4sd1_1, next to the pin. Tied pins are left alone.
+# sg13g2_dlygate4sd1_1. Tied pins are left alone. A sg13g2_dlygate4sd3_1 gives only about 0.6 ns
+# at the slow corner, so hold repair below adds the rest.
 set inserted 0
 foreach pin [get_pins -of_objects [get_cells *.u_ram.u_macro] -filter "direction == input"] {
   set port [get_property $pin lib_pin_name]

@@ -72,6 +72,72 @@ records named in the last column give the report lines.
      - n/a
      - n/a
      - Power grid: Metal5 straps against the Metal1 rails
+   * - clock tree 1
+     - clock tree, repair
+     - -0.237
+     - -21.1
+     - +0.078 / +0.059
+     - not run
+     - not run
+     - 881,278
+     - Clock tree and SRAM input hold
+   * - clock tree 2
+     - global route
+     - -0.298
+     - -6.08
+     - -0.350 / -0.623
+     - 0
+     - not run
+     - 872,857
+     - Clock tree and SRAM input hold
+   * - clock tree 3, flow 7acf2c5
+     - global route
+     - -0.260
+     - -4.82
+     - -0.091 / -0.381
+     - 0
+     - not run
+     - 874,700
+     - Clock tree and SRAM input hold
+   * - clock tree 4
+     - global route
+     - -0.615
+     - -15.9
+     - -0.483 / -0.779
+     - 0
+     - not run
+     - 909,664
+     - Clock tree and SRAM input hold
+   * - clock tree 5, repeated as 7 and 9
+     - global route
+     - -0.293
+     - -9.70
+     - -0.081 / -0.412
+     - 0
+     - not run
+     - 906,589
+     - Clock tree and SRAM input hold
+   * - clock tree 6
+     - global route
+     - -0.290
+     - -10.1
+     - -0.112 / -0.315
+     - 0
+     - not run
+     - 909,561
+     - Clock tree and SRAM input hold
+   * - clock tree 8
+     - global route
+     - -0.740
+     - -136
+     - -0.069 / -0.513
+     - 0
+     - not run
+     - 910,381
+     - Clock tree and SRAM input hold
 
 The overflow column is the global route of the placed design, run as an
-estimate. No run has reached the clock tree, detailed routing or DRC.
+estimate, except for the clock tree runs, whose global route is a stage of
+its own. Their slack is taken on propagated clocks, on placement estimates
+after the tree in run 1 and on global-route parasitics from run 2 on. No run
+has reached detailed routing or DRC.

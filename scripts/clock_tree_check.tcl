@@ -34,7 +34,13 @@ if { [info exists ::env(CLOCK_SPEF)] } {
   if { ![file readable $::env(CLOCK_SPEF)] } {
     utl::error FLW 503 "$::env(CLOCK_SPEF) cannot be read."
   }
+  # A SPEF name that matches nothing leaves that net unannotated, so any warning fails the check.
+  utl::redirectStringBegin
   read_spef $::env(CLOCK_SPEF)
+  set messages [utl::redirectStringEnd]
+  if { [regexp {(STA-\d+[^\n]*)} $messages -> first] } {
+    utl::error FLW 508 "$::env(CLOCK_SPEF) does not match the database: $first"
+  }
   set parasitics "global route ($::env(CLOCK_SPEF))"
 } else {
   estimate_parasitics -placement
@@ -57,6 +63,7 @@ proc check { figure value limit } {
 puts $report "[file tail $::env(CLOCK_DB)], slow corner, parasitics from $parasitics"
 
 # ARRIVALS BY CLOCK
+set macro_sinks 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set registers {}
@@ -78,6 +85,7 @@ foreach clock [all_clocks] {
   }
   set register_arrivals [lsort -real [lmap item $registers { lindex $item 1 }]]
   set all_arrivals [lsort -real [concat $register_arrivals [lmap item $macros { lindex $item 1 }]]]
+  incr macro_sinks [llength $macros]
   puts $report [format "%s: %d registers, %d macro clock pins" $clock_name [llength $registers] [llength $macros]]
   check "$clock_name insertion delay (ns)" [lindex $all_arrivals end] $limit(INSERTION_LIMIT)
   check "$clock_name skew over all sinks (ns)" \
@@ -104,6 +112,12 @@ foreach clock [all_clocks] {
     }
     check "$pin advance (ns)" [expr { $latest - $arrival }] $limit(ADVANCE_LIMIT)
   }
+}
+
+# Every SRAM clock pin must be among the sinks, or a macro has been left off the tree.
+set macro_pins [get_pins -of_objects [get_cells *.u_ram.u_macro] -filter "name =~ *_CLK && name !~ *BIST*"]
+if { $macro_sinks != [llength $macro_pins] } {
+  utl::error FLW 509 "$macro_sinks of [llength $macro_pins] SRAM clock pins are clocked."
 }
 
 # HOLD CELLS
