@@ -77,7 +77,8 @@ sinks, far from the pin. For run 3 the hook put the gates at the die centre,
 SRAM now also joins the leaf net of its slice whose flops are clocked nearest
 to 0.1 ns before the slice's latest flop, within 500 um of its pin.
 
-The gates did not stay. After the tree they stood exactly where they had in
+A plot of the gates and clock buffers, made after run 5, showed that the
+gates did not stay. After the tree they stood exactly where they had in
 run 2 (``u_cg_ext`` at 2,818 / 1,096 um, ``u_cg_front`` at 1,401 / 665 um),
 because the tree builder moves each gate towards its own sinks, wherever the
 hook left it. Run 3 therefore changed the SRAM leaves only. Insertion fell by
@@ -161,8 +162,9 @@ the north pin to gates at the die centre, does not pay on this floorplan,
 because the buffer and extension branches span the whole width of the die
 below their gates.
 
-Run 9 ran the committed scripts, with the gates sent to their sinks' centroid
-by the hook, and gave the figures of run 5 to the last digit. The tree check
+Run 9 ran the final scripts, with the gates sent to their sinks' centroid by
+the hook, and gave the figures of run 5 to the last digit. So did run 10,
+after edits to comments only. The tree check
 of run 9 also checked that the SPEF matches the database and that all 28
 SRAM clock pins are clocked.
 

@@ -108,7 +108,7 @@ records named in the last column give the report lines.
      - not run
      - 909,664
      - Clock tree and SRAM input hold
-   * - clock tree 5, repeated as 7 and 9
+   * - clock tree 5, repeated as 7, 9 and 10, flow 1fd224b
      - global route
      - -0.293
      - -9.70
