@@ -13,8 +13,9 @@ with every port and register, and the design review are in `doc/`.
 ![Placed layout](runs/place.png)
 
 The design is **not signed off**. It has been carried through global
-placement with scan chains. Clock tree, routing, GDS, sign-off and the
-stepping-B ECO are still to come. The figures below come from the commits and
+placement with scan chains, and through a trial clock tree and global route
+that do not yet meet the clock and hold targets. Detailed routing, GDS,
+sign-off and the stepping-B ECO are still to come. The figures below come from the commits and
 runs named in the table.
 
 ## Targets and results
@@ -27,12 +28,12 @@ records are in `runs/`.
 |---|---|---|---|
 | Core clock | 105.984 MHz (9.435 ns) | setup WNS +0.833 ns, TNS 0 (func), +0.031 ns (flow SDC with scan free) | placement run 4, commit 41372c8 |
 | Setup uncertainty | 300 ps | in every SDC; `signoff --early` sdc check passes | early run on placement run 4 |
-| Hold, 40 ps (stepping B 60 ps) | slack >= 0 at slow and fast | -0.644 ns slow, -0.255 ns fast, on SRAM inputs before hold repair (DR-1) | placement run 4 |
+| Hold, 40 ps (stepping B 60 ps) | slack >= 0 at slow and fast | -0.644 ns slow, -0.255 ns fast on SRAM inputs before repair (DR-1); -0.081 ns slow, -0.412 ns fast at global route after the trial tree's repair | placement run 4; clock tree run 5, commit 1fd224b |
 | Max data transition | 1.0 ns (B 0.75 ns) | not measured yet | |
 | Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | constrained from the mean clock arrival; early sdc and constrained checks pass | early run on placement run 4 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | no clock tree yet | |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | 1.00 ns skew, 3.83 ns insertion, macros up to 0.64 ns ahead of their slices (trial tree, not met) | clock tree run 5, commit 1fd224b |
 | Idle power | <= 15% of full load | not measured yet | |
-| Hold buffers | <= 10% of cell area | not measured yet | |
+| Hold buffers | <= 10% of cell area | 4.80% (1,342 delay cells plus repair buffers) | clock tree run 5 |
 | Outline, utilization | 1.5:1, 53% at start | 3,562 x 2,374 um, 53.01% at floorplan, 55.0% placed | placement run 1 and 4 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | grid on Metal1, Metal5, TopMetal1; routing Metal2 to Metal5; floorplan check passes | placement run 4 |
 | Static IR drop | <= 2% per rail | not run yet | |
@@ -69,11 +70,14 @@ Closed, at the commits above:
 
 Open:
 
-- Everything after placement: clock tree, hold repair with the slice delay
-  cells, routing, antennas, fill, GDS, and `make signoff` with every check.
-  Until that run, no sign-off figure exists and the design is not signed off.
-- Hold at the SRAM inputs misses by up to 0.64 ns before repair, as the
-  design review foresaw.
+- The clock tree (`make cts`, `make grt`) runs but does not converge: at
+  global route insertion is 3.83 ns (limit 3.0), skew 1.00 ns (limit 0.6),
+  two SRAMs lead their slices by 0.64 ns (limit 0.2), setup misses by
+  0.29 ns on scan-enable crossings and hold by 0.41 ns at the fast corner
+  (run record "Clock tree and SRAM input hold"). One delay cell gives about
+  0.6 ns at the slow corner, not the 0.94 ns of the hold budget.
+- Detailed routing, antennas, fill, GDS, and `make signoff` with every check.
+  Until that run no sign-off figure exists, and the design is not signed off.
 - The placed instance count (50,357) is well above the estimate of about
   30,000. The IFFT is about half of the logic.
 - The swap run accepts either of the two boundaries for a request that lands
