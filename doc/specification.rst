@@ -484,8 +484,11 @@ to 0.47 ns on the enables at slow. Inputs leave slice flops (clock to Q about
 the slice, sized so that hold also holds with stepping B's 60 ps uncertainty.
 
 Hold budget at slow for a data pin: 1.06 ns + 0.06 ns uncertainty - 0.38 ns
-clock to Q - 0.2 ns macro clock advance gives about 0.94 ns to add, which one
-``sg13g2_dlygate4sd3_1`` covers. There are 1,270 address, data and mask pins
+clock to Q - 0.2 ns macro clock advance gives about 0.94 ns to add. One
+``sg13g2_dlygate4sd3_1`` gives only about 0.6 ns at the slow corner (run record
+"Clock tree and SRAM input hold"), so hold repair adds about one buffer behind
+most delay cells. Delay cells and repair buffers together took 4.8% of the
+cell area in that run. There are 1,270 address, data and mask pins
 (12 x 90 on the buffers less their enables, 2 x 77 on the tone tables, 45 on
 the twiddle and 75 on the window table, enables aside) and 84 enable pins. We
 budget 1,270 ``sg13g2_dlygate4sd3_1`` and 84 ``sg13g2_dlygate4sd1_1``, about
