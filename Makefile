@@ -22,8 +22,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # An own stage: one OpenROAD script in the flow's environment, logged under the database's name.
 openroad_stage = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
-.PHONY: all synth floorplan place cts grt check-clock-tree-bad report layout-picture ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE \
-        model-check cases-check bench mutants coverage verify ci scan-check reset-check
+.PHONY: all synth floorplan place cts grt route final check-clock-tree-bad report layout-picture route-picture ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE \
+        model-check cases-check bench mutants coverage verify ci scan-check reset-check signoff \
+        own-scan_shift own-reset_xcheck own-utilization own-clock_tree own-idle_power power-sources
 .DEFAULT_GOAL := ci-flow
 
 all: ci-flow
@@ -124,11 +125,16 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.sha | $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 # GLOBAL ROUTE
-$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_cts.sha flow/global_route.tcl FORCE
+# ORFS's own stage routes, repairs at both corners and fixes antennas; the project's script then
+# reports slack by corner and writes the routes' parasitics for the tree check.
+include flow/route.mk
+
+$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_cts.sha flow/route.mk flow/sram_antenna.tcl flow/grt_report.tcl FORCE
 	$(content_hash)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha | $(RESULTS)/4_cts.odb
-	$(call openroad_stage,flow/global_route.tcl)
+	$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=flow/grt_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report
 
 # Tree figures at the slow corner, on global-route parasitics, against the limits of the
 # specification.
@@ -139,6 +145,24 @@ $(REPORTS)/5_1_grt_clock.rpt: $(RESULTS)/5_1_grt.odb scripts/clock_tree_check.tc
 
 grt: $(REPORTS)/5_1_grt_clock.rpt
 	cat $(REPORTS)/5_1_grt_summary.rpt $<
+
+# DETAILED ROUTE, FILL AND GDS
+$(STAMPS)/5_route.sha: $(STAMPS)/5_1_grt.sha FORCE
+	$(content_hash)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/5_route.sha | $(RESULTS)/5_1_grt.odb
+	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/6_final.sha: $(STAMPS)/5_route.sha FORCE
+	$(content_hash)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/6_final.sha | $(RESULTS)/5_route.odb
+	$(ORFS) $(ROUTE_SETTINGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) $(ROUTE_SETTINGS) do-gds
+
+final: $(RESULTS)/6_final.gds
 
 # With every limit opened to 10 the tree check passes, and a skew limit of 10 ps alone must then
 # fail it, as must a database that is not there.
@@ -167,9 +191,15 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb flow/write_def.tcl flow/layout_im
 report: $(REPORTS)/3_place_summary.rpt $(REPORTS)/3_place.png
 	cat $<
 
-# The committed picture in runs/ is written here and nowhere else.
+$(REPORTS)/6_final.png: $(RESULTS)/6_final.gds flow/route_image.py
+	$(PYTHON_EXE) flow/route_image.py $< $@
+
+# The committed pictures in runs/ are written here and nowhere else.
 layout-picture: $(REPORTS)/3_place.png
 	cp $< runs/place.png
+
+route-picture: $(REPORTS)/6_final.png
+	cp $< runs/layout.png
 
 # CHECKS
 MODE_SDC = constraints/dmt_tx.sdc constraints/func.sdc constraints/shift.sdc
@@ -239,6 +269,81 @@ reset-check:
 	! cmp -s rtl/dmt_regs_front.sv $(DFT_WORK)/reset_bad/rtl/dmt_regs_front.sv
 	! scripts/reset_xcheck.sh $(DFT_WORK)/reset_bad/work $(DFT_WORK)/reset_bad/rtl > $(DFT_WORK)/reset_bad.log
 	grep -q "reg_ack=x" $(DFT_WORK)/reset_bad.log
+
+# IDLE POWER
+# Standard-cell power of the bench's idle run against a full-load window of its workload run, on
+# the final netlist and extraction at the typical corner. Neither target rebuilds the flow.
+POWER_WORK ?= build/power
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+POWER_SPEF ?= $(RESULTS)/6_final.spef
+
+.PHONY: idle-power idle-power-bad
+
+idle-power:
+	python3 scripts/idle_power.py $(POWER_NETLIST) $(POWER_SPEF) --work $(POWER_WORK)/check
+
+# The full-load dump of the last idle-power run, given as the idle one as well, must fail at 100%,
+# and a netlist that is not there must stop the script.
+idle-power-bad:
+	test -f $(POWER_WORK)/check/workload.vcd
+	! python3 scripts/idle_power.py $(POWER_NETLIST) $(POWER_SPEF) --work $(POWER_WORK)/swapped \
+	  --idle-activity $(POWER_WORK)/check/workload.vcd --load-activity $(POWER_WORK)/check/workload.vcd \
+	  > $(POWER_WORK)/swapped.log
+	grep -q "^FAIL: idle standard-cell power is 100.00% of full load" $(POWER_WORK)/swapped.log
+	! python3 scripts/idle_power.py $(POWER_WORK)/missing.v $(POWER_SPEF) --work $(POWER_WORK)/missing \
+	  > $(POWER_WORK)/missing.log 2>&1
+	grep -q "^FAIL: .*missing.v not found" $(POWER_WORK)/missing.log
+
+# SIGN-OFF
+# make signoff builds to GDS, runs the project's own checks on the final database one after
+# another, then the signoff command with every check. An own check that fails must be listed in
+# signoff/pending under its name, as must every item that signoff finds open.
+OWN_CHECKS = scan_shift reset_xcheck utilization clock_tree idle_power
+OWN_WORK = build/own_checks
+SIGNOFF_ARGS ?= --record
+
+own-scan_shift:
+	$(MAKE) --no-print-directory scan-check SCAN_DB=$(RESULTS)/6_final.odb
+
+own-reset_xcheck:
+	$(MAKE) --no-print-directory reset-check
+
+own-utilization:
+	$(MAKE) --no-print-directory check-floorplan
+
+# The tree after routing, on the flow's extraction of the final database.
+own-clock_tree:
+	$(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_tree_check_final CLOCK_DB=$(RESULTS)/6_final.odb \
+	  CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_REPORT=$(REPORTS)/6_final_clock.rpt
+
+own-idle_power:
+	$(MAKE) --no-print-directory idle-power
+
+# Feed points of the static drop analysis, from the grid of the floorplan. The file is committed.
+power-sources: $(RESULTS)/2_floorplan.odb
+	POWER_DB=$< POWER_SOURCES=signoff/dmt_tx.power.toml openroad -exit -no_init scripts/power_sources.tcl
+
+signoff: $(RESULTS)/6_final.gds
+	@mkdir -p $(OWN_WORK)
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory own-$$check > $(OWN_WORK)/$$check.log 2>&1; then \
+	    echo "$$check PASS" > $(OWN_WORK)/$$check.verdict; \
+	  else \
+	    echo "$$check FAIL (see $(OWN_WORK)/$$check.log)" > $(OWN_WORK)/$$check.verdict; \
+	  fi; \
+	  cat $(OWN_WORK)/$$check.verdict; \
+	done
+	signoff run signoff/dmt_tx.toml $(SIGNOFF_ARGS)
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  listed=$$(grep -c "^$$check[ .]" signoff/pending 2>/dev/null); \
+	  if grep -q FAIL $(OWN_WORK)/$$check.verdict; then \
+	    if [ "$$listed" != 0 ]; then echo "own check $$check: FAIL, listed in signoff/pending"; \
+	    else echo "own check $$check: FAIL, not listed"; status=1; fi; \
+	  elif [ "$$listed" != 0 ]; then echo "own check $$check: passes but is listed in signoff/pending"; status=1; \
+	  else echo "own check $$check: PASS"; fi; \
+	done; \
+	exit $$status
 
 verify: model-check cases-check bench mutants
 

@@ -65,10 +65,14 @@ set_input_delay {*}$at_reg_clk -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$at_reg_clk -max [expr {0.4 * $reg_clk_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$at_reg_clk -min 0.0 [get_ports {scan_out[8]}]
 
-# scan_en and test_mode count from clk. Their paths into the reg_clk registers are then crossings
-# and take the one-period bound below.
+# scan_en and test_mode count from clk and get the shift mode's 40% port budget. They change only
+# between tester cycles of the 25 MHz shift clock, and func.sdc and shift.sdc hold them constant,
+# so no sign-off mode times their paths. Here they are bounded by the shift period less that
+# budget, so that setup repair does not trade functional paths for them at the 9.435 ns period;
+# their minimum delay stays 0, so shift-path hold is repaired as before.
+set shift_period 40.0
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$at_clk -max [expr {0.4 * $clk_period}] $test_inputs
+set_input_delay {*}$at_clk -max [expr {0.4 * $shift_period}] $test_inputs
 set_input_delay {*}$at_clk -min 0.0 $test_inputs
 
 # CROSSINGS BETWEEN clk AND reg_clk
@@ -81,6 +85,10 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [
 # Hold between unrelated clocks has no meaning, and the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The bound for scan_en and test_mode, above. It takes precedence over the clock bounds that
+# follow, for their paths into both clocks' registers, clock gates and reset bypasses.
+set_max_delay $shift_period -from $test_inputs
 
 # RESETS
 # A zero input delay only names each reset's clock. The one-period bound below times them, and a

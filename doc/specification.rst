@@ -504,7 +504,10 @@ straps running north-south, with the block's supply pins on TopMetal1.
 TopMetal2 is left to the chip. Metal5 straps cross every SRAM to reach its
 Metal4 supply pins. Sign-off feeds the grid at the crossings of our TopMetal1
 straps with an assumed chip TopMetal2 pitch, because feeding every strap along
-its length shows almost no drop. The static drop limit is 2% of the supply on
+its length shows almost no drop. We assume chip TopMetal2 straps running
+east-west every 200 um for each net, with VDD and VSS 100 um apart and the
+first VDD strap 50 um above the south edge. That gives 564 feed points on
+each net. The static drop limit is 2% of the supply on
 each rail, which the chip may not share further with this block.
 
 Test

@@ -1,4 +1,4 @@
-include = "signoff/dmt_tx.limits.toml"
+include = ["signoff/dmt_tx.limits.toml", "signoff/dmt_tx.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -15,6 +15,17 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# POWER
+# Full-load power from the workload run. The feed points are in signoff/dmt_tx.power.toml.
+[power]
+mode = "func"
+
+# DECKS
+# The extra rules run for an hour or more on this die, and a release of over 10,000 cells leaves
+# them out as well.
+[decks]
+extra_rules = false
 
 # MACROS
 [[macro]]
@@ -35,6 +46,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# CROSSINGS
+# The register port hands each access over by a four-phase request and acknowledge. Address,
+# write data and direction stay in the front's hold registers from the request until the
+# acknowledge, and read data in the core's until the request falls.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_front.front_req", "u_regs.u_core.core_ack"]
+reason = "request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_front.hold_addr", "u_regs.u_front.hold_wdata", "u_regs.u_front.hold_write"]
+reason = "held from the request until the acknowledge, and taken by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.read_hold"]
+reason = "held until the request falls, and taken by the front only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in every domain that it reaches"
 
 # FAULTS
 [[fault]]

@@ -1,10 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+load_design 5_1_grt.odb 5_1_grt.sdc
 
-# GLOBAL ROUTE
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
+# The routes of ORFS's global route stage, with its repairs and antenna diodes, are in the
+# database.
+if { ![grt::have_routes] } {
+  utl::error FLW 431 "5_1_grt.odb holds no global routes."
+}
+set_propagated_clock [all_clocks]
 
 # SLACK BY CORNER
 # Parasitics of the routes are written for the slow corner, where the tree is measured.
