@@ -150,12 +150,26 @@ grt: $(REPORTS)/5_1_grt_clock.rpt
 $(STAMPS)/5_route.sha: $(STAMPS)/5_1_grt.sha FORCE
 	$(content_hash)
 
-$(RESULTS)/5_route.odb: $(STAMPS)/5_route.sha | $(RESULTS)/5_1_grt.odb
-	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_route.sha | $(RESULTS)/5_1_grt.odb
+	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell
+
+# The last setup and hold misses are repaired on the routes' own parasitics, and the touched nets
+# routed again. ORFS's finishing steps read the result as 5_route.
+$(STAMPS)/5_4_eco.sha: $(STAMPS)/5_route.sha flow/route_extract.tcl flow/route_eco.tcl FORCE
+	$(content_hash)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/5_4_eco.sha | $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) run RUN_SCRIPT=flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+	  EXTRACT_DB=5_3_fillcell.odb EXTRACT_STEM=5_4_eco_before
+	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
+	  EXTRACT_DB=5_4_eco.odb EXTRACT_STEM=5_4_eco_after
+	cp $(RESULTS)/5_4_eco.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 
-$(STAMPS)/6_final.sha: $(STAMPS)/5_route.sha FORCE
+$(STAMPS)/6_final.sha: $(STAMPS)/5_4_eco.sha FORCE
 	$(content_hash)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/6_final.sha | $(RESULTS)/5_route.odb

@@ -86,9 +86,13 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# The bound for scan_en and test_mode, above. It takes precedence over the clock bounds that
-# follow, for their paths into both clocks' registers, clock gates and reset bypasses.
-set_max_delay $shift_period -from $test_inputs
+# The bound for scan_en and test_mode, above, in the layout flow alone. It takes precedence over
+# the clock bounds that follow, for their paths into both clocks' registers, clock gates and
+# reset bypasses. func.sdc sets scan_held before it reads this file, because the sign-off modes
+# hold both ports constant and the bound would then match no path.
+if { ![info exists scan_held] } {
+  set_max_delay $shift_period -from $test_inputs
+}
 
 # RESETS
 # A zero input delay only names each reset's clock. The one-period bound below times them, and a

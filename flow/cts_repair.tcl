@@ -61,6 +61,39 @@ foreach record $::sram_clock_pins {
     [$chosen getName] $chosen_distance $best]
 }
 
+# CLOCK FANOUT
+# The tree builder can leave the root of a small tree driving more than the kit's fanout limit
+# of 8 (the reg_clk root drove 32 leaf buffers). Such loads are split by position into groups of
+# eight, each behind a buffer of the driver's own cell, which keeps the branches balanced.
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [$iterm getName] $x $y]
+    }
+  }
+  if { $driver == "NULL" || [llength $loads] <= 8 } {
+    continue
+  }
+  set cell [[[$driver getInst] getMaster] getName]
+  set loads [lsort -real -index 1 $loads]
+  for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
+    set group [lsort -real -index 2 [lrange $loads $first [expr { $first + 7 }]]]
+    set pins {}
+    foreach load $group {
+      lappend pins [get_pins [lindex $load 0]]
+    }
+    insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clock_fanout \
+      -net_name clock_fanout_net
+  }
+  utl::report "[$net getName]: [llength $loads] loads split behind [expr { ([llength $loads] + 7) / 8 }] buffers."
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays are taken again from the mean clock arrival, now over propagated clocks.
 estimate_parasitics -placement

@@ -1,0 +1,79 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS OF THE ROUTES
+# Written by flow/route_extract.tcl in a session of its own, because the extractor reorders the
+# wires of the database and the detailed router then misreads some of them (DRT-1010). Nets that
+# the repair changes fall back to placement estimates.
+estimate_parasitics -placement
+foreach corner { slow fast } {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+}
+
+proc report_corners { title } {
+  foreach corner { slow fast } {
+    set scene [sta::find_scene $corner]
+    utl::report [format "%s, %s: setup WNS %.3f ns, TNS %.2f ns; hold WNS %.3f ns, TNS %.2f ns" \
+      $title $corner \
+      [expr { [sta::worst_slack_scene $scene max] * 1e9 }] \
+      [expr { [sta::total_negative_slack_scene_cmd $scene max] * 1e9 }] \
+      [expr { [sta::worst_slack_scene $scene min] * 1e9 }] \
+      [expr { [sta::total_negative_slack_scene_cmd $scene min] * 1e9 }]]
+  }
+}
+
+report_corners "before the ECO"
+
+# REPAIR
+# Each cell's place and master are kept, so that the nets of every moved, resized or new cell
+# can be routed again.
+remove_fillers
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.0 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists before($name)] \
+         && $before($name) == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      lappend changed $net
+    }
+  }
+}
+set changed [lsort -unique $changed]
+foreach net $changed {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "[llength $changed] nets of moved, resized or new cells are routed again."
+global_route -end_incremental
+
+# DETAILED ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed 1 -droute_end_iter 64 \
+  -verbose 1]
+detailed_route {*}$route_args
+if { [repair_antennas] } {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
