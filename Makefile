@@ -361,7 +361,8 @@ signoff: $(RESULTS)/6_final.gds
 
 verify: model-check cases-check bench mutants
 
-ci: verify ci-flow early
+# Coverage joins CI from the RTL freeze.
+ci: verify coverage ci-flow early
 
 clean:
 	rm -rf $(FLOW_WORK)

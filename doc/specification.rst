@@ -536,3 +536,15 @@ Latency                     2 x 26,496 + 32 = 53,024 cycles
 Transform                   2,048 + 12 x 1,024 + 13 drains = about 14,600 of 26,496 cycles
 Fill                        512 clear + 1,024 pairs + pipeline, by cycle 26,400 at the latest
 ==========================  ===================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 332a9fe, the last change to ``rtl/``. The first
+full sign-off run on the routed layout called for no RTL change: the bench
+passed on the RTL and on the final netlist, the final netlist proved equal to
+the synthesized one and to the RTL in functional mode (``scan_en`` and
+``test_mode`` at 0), crossings and structure passed, and RTL
+coverage reached 100% of lines and 99.6% of branches. Every later RTL change
+needs a reason from a report, a review or a failing test, and the coverage
+check runs in CI from this commit on.

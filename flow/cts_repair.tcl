@@ -1,5 +1,40 @@
 set block [ord::get_db_block]
 
+# CLOCK FANOUT
+# The tree builder can leave the root of a small tree driving more than the kit's fanout limit
+# of 8 (the reg_clk root drove 32 leaf buffers). Such loads are split by position into groups of
+# eight, each behind a buffer of the driver's own cell, which keeps the branches balanced. It
+# comes before the SRAM clock pins are moved, because insert_buffer refuses a netlist that has
+# changed since the last estimate of parasitics (EST-0104).
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [$iterm getName] $x $y]
+    }
+  }
+  if { $driver == "NULL" || [llength $loads] <= 8 } {
+    continue
+  }
+  set cell [[[$driver getInst] getMaster] getName]
+  set loads [lsort -real -index 1 $loads]
+  for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
+    set group [lsort -real -index 2 [lrange $loads $first [expr { $first + 7 }]]]
+    set pins {}
+    foreach load $group {
+      lappend pins [get_pins [lindex $load 0]]
+    }
+    insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clock_fanout \
+      -net_name clock_fanout_net
+  }
+  utl::report "[$net getName]: [llength $loads] loads split behind [expr { ([llength $loads] + 7) / 8 }] buffers."
+}
+
 # SRAM CLOCK PINS
 # Each macro joins the leaf net of its slice, within 200 um of its clock pin and with room under
 # the fanout limit of 8, whose flops are clocked closest to 0.1 ns before the slice's latest flop.
@@ -59,39 +94,6 @@ foreach record $::sram_clock_pins {
   }
   utl::report [format "%-26s on %-36s %3.0f um from its driver, %.3f ns from the target" $name \
     [$chosen getName] $chosen_distance $best]
-}
-
-# CLOCK FANOUT
-# The tree builder can leave the root of a small tree driving more than the kit's fanout limit
-# of 8 (the reg_clk root drove 32 leaf buffers). Such loads are split by position into groups of
-# eight, each behind a buffer of the driver's own cell, which keeps the branches balanced.
-foreach net [$block getNets] {
-  if { [$net getSigType] != "CLOCK" } {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list [$iterm getName] $x $y]
-    }
-  }
-  if { $driver == "NULL" || [llength $loads] <= 8 } {
-    continue
-  }
-  set cell [[[$driver getInst] getMaster] getName]
-  set loads [lsort -real -index 1 $loads]
-  for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
-    set group [lsort -real -index 2 [lrange $loads $first [expr { $first + 7 }]]]
-    set pins {}
-    foreach load $group {
-      lappend pins [get_pins [lindex $load 0]]
-    }
-    insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clock_fanout \
-      -net_name clock_fanout_net
-  }
-  utl::report "[$net getName]: [llength $loads] loads split behind [expr { ([llength $loads] + 7) / 8 }] buffers."
 }
 
 # CONSTRAINTS ON THE BUILT TREE

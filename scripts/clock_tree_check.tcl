@@ -41,7 +41,7 @@ if { [info exists ::env(CLOCK_SPEF)] } {
   if { [regexp {(STA-\d+[^\n]*)} $messages -> first] } {
     utl::error FLW 508 "$::env(CLOCK_SPEF) does not match the database: $first"
   }
-  set parasitics "global route ($::env(CLOCK_SPEF))"
+  set parasitics [file tail $::env(CLOCK_SPEF)]
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
@@ -121,14 +121,15 @@ if { $macro_sinks != [llength $macro_pins] } {
 }
 
 # HOLD CELLS
-# Hold cells are the delay cells and the buffers that hold repair names hold*.
+# Hold cells are the delay cells and the buffers that hold repair names hold*. Fill cells are no
+# standard-cell area.
 set block [ord::get_db_block]
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] } {
+  if { [$master isBlock] || [$master isFiller] } {
     continue
   }
   set area [expr { double([$master getWidth]) * [$master getHeight] }]

@@ -1,0 +1,88 @@
+Routing and the first sign-off runs
+===================================
+
+These runs take the full design from the clock tree to GDS and run
+``signoff run signoff/dmt_tx.toml`` with every check on the result. The
+stages after the tree are:
+
+- ``make grt``: ORFS's global route with the layer adjustments of
+  ``flow/fastroute.tcl``. Before routing, ``flow/sram_antenna.tcl`` puts an
+  ``sg13g2_antennanp`` beside every driven SRAM input and beside every cell
+  input that an SRAM output drives, because the SRAM views state no antenna
+  area. ORFS then repairs design rules, setup and hold at both corners on
+  the routes (hold margin 0.06 ns) and repairs antennas.
+  ``flow/grt_report.tcl`` reports slack by corner and writes the parasitics
+  for the tree check.
+- ``make route``: detailed route on Metal2 to Metal5, plain fill cells, then
+  the ECO stage. ``flow/route_extract.tcl`` extracts the routes with the
+  kit's rules and via resistances and scales them 11% up for the slow corner
+  and 11% down for the fast one. ``flow/route_eco.tcl`` repairs slew,
+  capacitance, setup and hold on those parasitics, legalizes, removes the
+  wires of every moved, resized or new cell, and routes them again.
+- ``make final``: ORFS's final report (extraction, the flow's own drop
+  analysis) and the GDS.
+
+Pass 1
+------
+
+Pass 1 ran the flow of commit f0ac772 from synthesis. Synthesis to global
+route took 36 minutes and detailed routing 28 minutes on eight threads.
+Global route overflowed nowhere (Metal2 33%, Metal3 36%, Metal4 and Metal5
+15%). Its repair met setup within 4 ps and hold with the full margin, but the
+incremental routes and antenna repair that follow the repair moved some of
+it again::
+
+    slow: setup WNS -0.763 ns, TNS -0.77 ns; hold WNS -0.071 ns, TNS -0.13 ns
+    fast: setup WNS 3.188 ns, TNS 0.00 ns; hold WNS -0.154 ns, TNS -4.19 ns
+
+The one setup miss ends at ``u_fft.u_butterfly_1.product_re[17]``, where an
+``sg13g2_xnor2_1`` drives a long wire (1.30 ns). Detailed routing converged
+to zero violations (5.35 m of wire, 376,930 vias), and one antenna violation
+was left after five rounds of repair, on a scan input in ``u_bank_0_2``.
+
+The ECO stage stopped in detailed routing with 61 nets reported as
+non-orthogonal wires (``DRT-1010``). A new session that reads the routed
+database and routes again shows no such error, so the wires were changed in
+the ECO session itself: the extractor had reordered them before the router
+read them. Extraction now runs in a session of its own, and the ECO reads
+its SPEF files.
+
+To get a first verdict, the final stage and the GDS were made by hand from
+the routed and filled database without the ECO, and sign-off ran on that
+(19 minutes on eight cores):
+
+=============  ======  ================================================================
+Check          Result  Cause
+=============  ======  ================================================================
+antenna        FAIL    ``bank_rdata[89]`` on Metal2 at a scan input, ratio 286.5 of 200
+electrical     FAIL    403 pins over 1.0 ns slew at slow (worst 1.94 ns), two over
+                       capacitance, the ``reg_clk`` root driving 32 buffers
+slack          FAIL    setup -0.257 ns at slow (one path), hold -0.261 ns at slow,
+                       -0.277 ns at typical, -0.269 ns at fast (18 to 34 endpoints)
+clocks         FAIL    clock slew 339 ps at typical on three flops of ``u_bank_1_3``
+sdc            FAIL    the flow's 40 ns bound on ``scan_en`` and ``test_mode`` reached
+                       func.sdc, against the 9.435 ns limit on max delays
+exceptions     FAIL    the same bound matched no path in either mode
+record         ERROR   no ``runs/signoff.csv`` yet
+=============  ======  ================================================================
+
+Every other check passed: bench, gatesim on the final netlist, equivalence
+with the synthesized netlist and with the RTL (functional mode), crossings,
+structure, coverage, mutants, faults, placement, grid, macros, routing, power
+(47.6 mW at typical), static drop (0.10%), DRC (no marker, without the extra
+rules) and LVS. The project's own clock tree check on the final parasitics
+read 3.75 ns insertion, 1.07 ns skew and register spread, and four SRAM clock
+pins up to 0.29 ns ahead of their slices. Hold cells were 5.26% of the
+standard-cell area. The first reading of that figure (1.18%) had counted fill
+cells as standard cells, and the check now leaves them out. Scan shift
+through all nine chains, the four-state reset run and the floorplan check
+passed on the same database.
+
+Fixes for pass 2:
+
+- The shift-period bound is set only when ``func.sdc`` has not held the
+  scan ports (``scan_held``).
+- ``flow/cts_repair.tcl`` splits any clock net with more than eight loads
+  into groups of eight behind buffers of the driver's cell.
+- The ECO stage repairs slew and capacitance with a 10% margin, then setup
+  and hold, on the extracted parasitics.
