@@ -80,6 +80,37 @@ compiling the trace code. The idle run took 4 s without the dump and 5 s with
 it, the workload run 33 s and 41 s. The two power analyses run side by side
 in about a minute. The idle dump is 12 MB, the full-load dump 456 MB.
 
+Final database of routing pass 1
+--------------------------------
+
+The final netlist and extraction of routing pass 1 (flow of commit f0ac772,
+``6_final.v`` and ``6_final.spef`` as written at 07:16) appeared during this
+work, and we ran the script on copies of them. Both runs passed the bench on
+that netlist (56,055 instances). The extraction lists 2,134 antenna diodes
+that the netlist leaves out as physical-only cells. Their pins appear in the
+nets and as coupling nodes, which the SPEF reader reports as missing
+instances and nets. The first run stopped on those warnings, and the script
+now lets them through, counted, when the name is a cell outside the netlist::
+
+    idle: 179275 of 179275 pins annotated (100.00%), 2134 SPEF pins of cells outside the netlist
+    idle: design 5.165 mW, SRAM macros 0.010 mW (16), standard cells 5.155 mW (56039 instances, clock group 3.702 mW)
+    full load: design 129.950 mW, SRAM macros 49.657 mW (16), standard cells 80.292 mW (56039 instances, clock group 38.356 mW)
+    idle standard-cell power 5.155 mW, full load 80.292 mW, ratio 6.42%, limit 15.00%
+    PASS
+
+=========================  ==========  ===========
+Group (mW)                 Idle        Full load
+=========================  ==========  ===========
+Sequential                 1.435       23.276
+Combinational              0.018       18.658
+Clock (tree and gates)     3.702       38.356
+Standard cells             5.155       80.292
+=========================  ==========  ===========
+
+The power analysis of the second run read the dumps of the first. The diode
+capacitance is left out of the switching power. A new flow pass was routing
+at the time, so these figures belong to pass 1 only.
+
 Failing input
 -------------
 
@@ -108,6 +139,9 @@ The other failures were tried by hand on the same database:
      - stops on warning 1650 (net not found)
    * - SPEF with one added antenna diode pin
      - passes, with the pin counted as outside the netlist
+   * - final SPEF of pass 1, before the coupling-node rule
+     - ``FAIL: power analysis of idle: Warning 1650: ... net sram_antenna_580
+       not found``
    * - first build, cell scopes starting with an underscore left out of the dump
      - ``FAIL: idle activity annotates 37.19% of the pins, below 97%``
 
@@ -118,9 +152,9 @@ begin with an underscore out of the trace unless told otherwise, which hid
 Not checked
 -----------
 
-- No figure here comes from the final netlist or its extraction. The
-  global-route estimate stands in for extracted parasitics, and the run is to
-  be repeated on ``6_final.v`` and ``6_final.spef``.
+- The trial figures rest on the global-route estimate, and the final ones on
+  routing pass 1. The run is to be repeated on the final database that
+  sign-off takes.
 - The simulation has zero delay, so glitches are not counted. That lowers
   full-load power more than idle power, and the ratio comes out high rather
   than low.

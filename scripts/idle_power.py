@@ -28,6 +28,7 @@ POWER_LINE = re.compile(r"^(\w+_w) (\S+)$", re.M)
 COUNT_LINE = re.compile(r"^(\w+_instances) (\d+)$", re.M)
 WARNING = re.compile(r"^Warning \d+: .*$", re.M)
 SPEF_PIN = re.compile(r"(?:pin|instance) (\S+):[^:\s]+ not found")
+SPEF_NET = re.compile(r"net (\S+) not found")
 MODULE = re.compile(r"^module (\w+)\((.*?)\);\n(.*?)^endmodule\n", re.M | re.S)
 
 # Each run of the bench, with the figures that bound its window.
@@ -224,13 +225,19 @@ def power_figures(key, process, report, log, instances):
 
     # WARNINGS
     # The final netlist leaves out physical-only cells (antenna diodes, fill), which the extraction
-    # still lists, so a SPEF pin of an instance that the netlist lacks is counted and passed. A gated
+    # still lists, so a SPEF pin of an instance that the netlist lacks is counted and passed. The
+    # reader takes a coupling node on such a pin for a net, so that net warning passes too. A gated
     # clock without a transition is expected in the idle window. Any other warning stops the check.
+    warnings = WARNING.findall(text)
+    outside = {plain(pin.group(1)) for pin in map(SPEF_PIN.search, warnings) if pin} - instances
     skipped = 0
-    for line in WARNING.findall(text):
+    for line in warnings:
         pin = SPEF_PIN.search(line)
-        if pin and plain(pin.group(1)) not in instances:
+        node = SPEF_NET.search(line)
+        if pin and plain(pin.group(1)) in outside:
             skipped += 1
+        elif node and plain(node.group(1)) in outside:
+            continue
         elif not line.startswith("Warning 1453:"):
             fail(f"power analysis of {key}: {line}")
     body = report.read_text()
