@@ -309,9 +309,10 @@ idle-power-bad:
 	grep -q "^FAIL: .*missing.v not found" $(POWER_WORK)/missing.log
 
 # SIGN-OFF
-# make signoff builds to GDS, runs the project's own checks on the final database one after
-# another, then the signoff command with every check. An own check that fails must be listed in
-# signoff/pending under its name, as must every item that signoff finds open.
+# make signoff builds to GDS, then runs the signoff command with every check in the background
+# while the project's own checks run on the final database one after another. An own check that
+# fails must be listed in signoff/pending under its name, as must every item that signoff finds
+# open.
 OWN_CHECKS = scan_shift reset_xcheck utilization clock_tree idle_power
 OWN_WORK = build/own_checks
 SIGNOFF_ARGS ?= --record
@@ -339,6 +340,10 @@ power-sources: $(RESULTS)/2_floorplan.odb
 
 signoff: $(RESULTS)/6_final.gds
 	@mkdir -p $(OWN_WORK)
+	@echo "signoff run in the background, log in $(OWN_WORK)/signoff.log"
+	@rm -f $(OWN_WORK)/signoff.status
+	@(signoff run signoff/dmt_tx.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) \
+	  > $(OWN_WORK)/signoff.log 2>&1; echo $$? > $(OWN_WORK)/signoff.status) &
 	@for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory own-$$check > $(OWN_WORK)/$$check.log 2>&1; then \
 	    echo "$$check PASS" > $(OWN_WORK)/$$check.verdict; \
@@ -347,8 +352,9 @@ signoff: $(RESULTS)/6_final.gds
 	  fi; \
 	  cat $(OWN_WORK)/$$check.verdict; \
 	done
-	signoff run signoff/dmt_tx.toml $(SIGNOFF_ARGS)
-	@status=0; \
+	@while [ ! -s $(OWN_WORK)/signoff.status ]; do sleep 10; done
+	@cat $(OWN_WORK)/signoff.log
+	@status=$$(cat $(OWN_WORK)/signoff.status); \
 	for check in $(OWN_CHECKS); do \
 	  listed=$$(grep -c "^$$check[ .]" signoff/pending 2>/dev/null); \
 	  if grep -q FAIL $(OWN_WORK)/$$check.verdict; then \

@@ -1,10 +1,12 @@
+# ORFS sources this file inside a proc, so what the procs below share is global.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set centre_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
-set centre_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
+set ::centre_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
+set ::centre_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
+set ::tree_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set ::trunk_step [expr { 600 * $dbu }]
 
-# ORFS sources this file inside a proc, so the macro list is global.
 set ::macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -13,9 +15,9 @@ foreach inst [$block getInsts] {
 }
 
 proc inside_macro { x y } {
+  set margin [expr { 20 * [[ord::get_db_block] getDbUnitsPerMicron] }]
   foreach macro $::macros {
     set box [$macro getBBox]
-    set margin [expr { 20 * [[ord::get_db_block] getDbUnitsPerMicron] }]
     if { $x > [$box xMin] - $margin && $x < [$box xMax] + $margin \
            && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin } {
       return 1
@@ -24,41 +26,30 @@ proc inside_macro { x y } {
   return 0
 }
 
-# ROOT-LEVEL GATES
-# Each gate goes to the centroid of its sinks, which is where the tree builder moves it in any
-# case. Fixed at the die centre, the gates cost 1.0 ns of insertion delay. Where a centroid falls
-# on a macro, the gate is pulled towards the die centre in 10 um steps until it is 20 um clear.
-foreach name {front fft ext buffer_0 buffer_1 buffer_2} {
-  set gate [$block findInst "u_cg_$name.u_gate"]
-  if { $gate == "NULL" } {
-    utl::error FLW 401 "Clock gate u_cg_$name.u_gate is not in the netlist."
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  set sinks 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
-      incr sinks
-    }
-  }
-  set x [expr { $sum_x / $sinks }]
-  set y [expr { $sum_y / $sinks }]
+# A point on a macro is pulled towards the die centre in 10 um steps until it is 20 um clear.
+proc clear_of_macros { x y what } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set steps 0
   while { [inside_macro $x $y] } {
-    set length [expr { hypot($centre_x - $x, $centre_y - $y) }]
+    set length [expr { hypot($::centre_x - $x, $::centre_y - $y) }]
     if { $length < 10.0 * $dbu || [incr steps] > 1000 } {
-      utl::error FLW 403 "No free place for u_cg_$name between its sinks and the die centre."
+      utl::error FLW 403 "No free place for $what between its sinks and the die centre."
     }
-    set x [expr { $x + ($centre_x - $x) * 10.0 * $dbu / $length }]
-    set y [expr { $y + ($centre_y - $y) * 10.0 * $dbu / $length }]
+    set x [expr { $x + ($::centre_x - $x) * 10.0 * $dbu / $length }]
+    set y [expr { $y + ($::centre_y - $y) * 10.0 * $dbu / $length }]
   }
-  $gate setLocation [expr { round($x) }] [expr { round($y) }]
-  $gate setPlacementStatus PLACED
-  utl::report [format "Gate u_cg_%-9s %5d sinks, placed at %.0f / %.0f um" $name $sinks \
-    [expr { $x / $dbu }] [expr { $y / $dbu }]]
+  return [list [expr { round($x) }] [expr { round($y) }]]
+}
+
+proc centroid { iterms } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
 }
 
 # SRAM CLOCK PINS
@@ -91,3 +82,199 @@ foreach macro $::macros {
   lappend ::sram_clock_pins [list $name $pins $flops]
 }
 utl::report "[llength $::sram_clock_pins] SRAMs taken off the clock nets for the tree."
+
+# CLOCK REGIONS
+# Rows 2 and 3 of macros cut the core into a north region (band U and the gap in row 1), a middle
+# region (the spine and the free part of row 3) and a south region (band L). A clock net from one
+# region to another is routed around the macro rows, which the tree builder does not see, so
+# every branch gets a tap buffer for each region that holds sinks of it, at their centroid.
+set row_1_bottom [[$block getDieArea] yMax]
+set row_4_top 0
+set ::north_edge 0
+set ::south_edge [[$block getDieArea] yMax]
+foreach macro $::macros {
+  set box [$macro getBBox]
+  switch -glob [$macro getName] {
+    u_bank_0_* { set row_1_bottom [expr { min($row_1_bottom, [$box yMin]) }] }
+    u_bank_1_* { set ::north_edge [expr { max($::north_edge, [$box yMax]) }] }
+    u_tone_* { set ::south_edge [expr { min($::south_edge, [$box yMin]) }] }
+    u_bank_2_* { set row_4_top [expr { max($row_4_top, [$box yMax]) }] }
+  }
+}
+if { !($row_4_top < $::south_edge && $::south_edge < $::north_edge && $::north_edge < $row_1_bottom) } {
+  utl::error FLW 407 "Macro rows 1 to 4 (u_bank_0_*, u_bank_1_*, u_tone_*, u_bank_2_*) are not where the floorplan puts them."
+}
+
+proc region_of { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { $y >= $::north_edge } {
+    return north
+  } elseif { $y <= $::south_edge } {
+    return south
+  }
+  return middle
+}
+
+# Register clock pins of a net by region, largest region first.
+proc sinks_by_region { net } {
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![[$inst getMaster] isBlock] && ![string match u_cg_* [$inst getName]] } {
+      dict lappend groups [region_of $iterm] $iterm
+    }
+  }
+  return [lsort -stride 2 -index 1 -command { apply {{a b} { expr { [llength $b] - [llength $a] } }} } $groups]
+}
+
+# CLOCK WIRES
+# Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter to a half of Metal2
+# and Metal3, and the tree builder sizes its segments with the same layers. Global routing keeps
+# nets that reach a register on the signal layers.
+set_wire_rc -clock -layers {Metal4 Metal5}
+
+# TRUNK
+# The tree builder would start at the port with the SDC's driving cell, put its root buffer at
+# the centre of the gates, 1.4 mm from the pin, and pad the shallow branches with whole buffers.
+# The trunk is built here instead: a buffer at the pin, a north hub in band U and a south hub in
+# band L on the die's centre line, and sg13g2_buf_16 at most 600 um apart in between. Each gate
+# hangs on the hub that gives it the shorter trunk from the pin. Below the gates every region of a branch has its own tap, the tree
+# builder works below the taps only (-clk_nets), and cts_repair.tcl lines the taps up.
+set ::trunk_buffers 0
+
+proc new_buffer { name x y input_net } {
+  set block [ord::get_db_block]
+  lassign [clear_of_macros $x $y $name] x y
+  set inst [odb::dbInst_create $block $::tree_buffer $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  incr ::trunk_buffers
+  return $net
+}
+
+# Buffers every trunk_step along an L-shaped path, upright leg first, and one at the start if
+# asked. Returns the net that reaches the end point.
+proc trunk_leg { name net from_x from_y to_x to_y { start 0 } } {
+  set upright [expr { abs($to_y - $from_y) }]
+  set length [expr { $upright + abs($to_x - $from_x) }]
+  if { $start } {
+    set net [new_buffer "${name}_0" $from_x $from_y $net]
+  }
+  set count [expr { int(ceil(double($length) / $::trunk_step)) - 1 }]
+  for { set index 1 } { $index <= $count } { incr index } {
+    set along [expr { double($length) * $index / ($count + 1) }]
+    if { $along <= $upright } {
+      set x $from_x
+      set y [expr { $from_y + ($to_y > $from_y ? $along : -$along) }]
+    } else {
+      set x [expr { $from_x + ($to_x > $from_x ? $along - $upright : $upright - $along) }]
+      set y $to_y
+    }
+    set net [new_buffer "${name}_$index" $x $y $net]
+  }
+  return $net
+}
+
+# The hub with the least trunk from the pin to the point.
+proc nearest_hub { x y hubs } {
+  set best ""
+  foreach hub $hubs {
+    lassign $hub hub_net hub_x hub_y trunk
+    set distance [expr { $trunk + abs($x - $hub_x) + abs($y - $hub_y) }]
+    if { $best == "" || $distance < $best } {
+      set best $distance
+      set chosen $hub
+    }
+  }
+  return $chosen
+}
+
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set pin_y [expr { min(([$pin_box yMin] + [$pin_box yMax]) / 2, [[$block getCoreArea] yMax]) - 10 * $dbu }]
+set always_on [sinks_by_region $port_net]
+
+set root_net [new_buffer clk_trunk_root $pin_x $pin_y $port_net]
+set north_y [expr { ($::north_edge + $row_1_bottom) / 2 }]
+set south_y [expr { ($row_4_top + $::south_edge) / 2 }]
+set net [trunk_leg clk_trunk_north $root_net $pin_x $pin_y $::centre_x $north_y]
+set north_net [new_buffer clk_trunk_north $::centre_x $north_y $net]
+set net [trunk_leg clk_trunk_south $north_net $::centre_x $north_y $::centre_x $south_y]
+set south_net [new_buffer clk_trunk_south $::centre_x $south_y $net]
+set north_trunk [expr { abs($::centre_x - $pin_x) + abs($pin_y - $north_y) }]
+set south_trunk [expr { $north_trunk + $north_y - $south_y }]
+set hubs [list [list $north_net $::centre_x $north_y $north_trunk] [list $south_net $::centre_x $south_y $south_trunk]]
+
+# BRANCHES
+# Each gate goes to the centroid of the sinks of its largest region, with that region's tap next
+# to it. Taps of other regions are fed by a leg that starts with a buffer next to the gate,
+# because the sg13g2_slgcp_1 gate drives long wire poorly.
+set ::tap_nets {}
+proc new_tap { name x y input_net sinks } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tap_net [new_buffer $name $x $y $input_net]
+  incr ::trunk_buffers -1
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend ::tap_nets [$tap_net getName]
+  lassign [[$block findInst $name] getLocation] x y
+  utl::report [format "Tap %-26s %5d sinks at %.0f / %.0f um" $name [llength $sinks] \
+    [expr { $x / $dbu }] [expr { $y / $dbu }]]
+}
+
+foreach name {front fft ext buffer_0 buffer_1 buffer_2} {
+  set gate [$block findInst "u_cg_$name.u_gate"]
+  if { $gate == "NULL" } {
+    utl::error FLW 401 "Clock gate u_cg_$name.u_gate is not in the netlist."
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set groups [sinks_by_region $gate_net]
+  lassign [clear_of_macros {*}[centroid [lindex $groups 1]] u_cg_$name] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  lassign [nearest_hub $gate_x $gate_y $hubs] hub_net hub_x hub_y
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [trunk_leg clk_trunk_$name $hub_net $hub_x $hub_y $gate_x $gate_y]
+  utl::report [format "Gate u_cg_%-9s at %.0f / %.0f um, %.0f um of trunk from its hub" $name \
+    [expr { $gate_x / $dbu }] [expr { $gate_y / $dbu }] \
+    [expr { (abs($gate_x - $hub_x) + abs($gate_y - $hub_y)) / $dbu }]]
+  set first 1
+  foreach {region sinks} $groups {
+    if { $first } {
+      new_tap clk_${name}_$region $gate_x [expr { $gate_y + 5 * $dbu }] $gate_net $sinks
+      set first 0
+      continue
+    }
+    lassign [clear_of_macros {*}[centroid $sinks] clk_${name}_$region] x y
+    set net [trunk_leg clk_${name}_${region}_leg $gate_net $gate_x $gate_y $x $y 1]
+    new_tap clk_${name}_$region $x $y $net $sinks
+  }
+}
+
+# The always-on registers get a tap for each region, fed from the nearer hub.
+foreach {region sinks} $always_on {
+  lassign [clear_of_macros {*}[centroid $sinks] clk_always_$region] x y
+  lassign [nearest_hub $x $y $hubs] hub_net hub_x hub_y
+  set net [trunk_leg clk_always_${region}_leg $hub_net $hub_x $hub_y $x $y]
+  new_tap clk_always_$region $x $y $net $sinks
+}
+utl::report "$::trunk_buffers trunk buffers and [llength $::tap_nets] taps placed."
+
+# TREE BUILDER NETS
+# The tree builder must build below the taps and on reg_clk, and leave the trunk alone. ORFS reads
+# CTS_ARGS after this hook, so the tap nets are added here to the flags that the flow sets.
+if { ![info exists ::env(CTS_ARGS)] || [string first -clk_nets $::env(CTS_ARGS)] >= 0 } {
+  utl::error FLW 405 "CTS_ARGS must hold the tree builder's flags, without -clk_nets."
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $::tap_nets reg_clk]}"
+puts "Tree builder flags: $::env(CTS_ARGS)"

@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 # The tree builder can leave the root of a small tree driving more than the kit's fanout limit
 # of 8 (the reg_clk root drove 32 leaf buffers). Such loads are split by position into groups of
 # eight, each behind a buffer of the driver's own cell, which keeps the branches balanced. It
-# comes before the SRAM clock pins are moved, because insert_buffer refuses a netlist that has
-# changed since the last estimate of parasitics (EST-0104).
+# comes before the tap pads and the SRAM clock pins, because insert_buffer refuses a netlist
+# that has changed since the last estimate of parasitics (EST-0104).
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
@@ -35,13 +35,97 @@ foreach net [$block getNets] {
   utl::report "[$net getName]: [llength $loads] loads split behind [expr { ([llength $loads] + 7) / 8 }] buffers."
 }
 
+# CLOCK ROUTING LAYERS
+# The range is kept in the database, so global and detailed routing keep the clock on the layers
+# that the tree was sized for.
+set_routing_layers -clock Metal4-Metal5
+set dbu [$block getDbUnitsPerMicron]
+
+# TAP BALANCE
+# Below the trunk the tree builder balances no tap against another. Every tap whose latest
+# register is clocked more than 60 ps before the latest register of the deepest tap gets as many
+# sg13g2_buf_16 pads ahead of it as the gap holds (0.1 ns each with 20 um of wire between them),
+# rounded down, because a pad too many delays the whole clock. A second and third round top up
+# what the first misjudged. The target stays that of the tree as built, so the insertion delay
+# stays that of the deepest tap.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set roots [lmap net $::tap_nets { string range $net 0 end-4 }]
+proc branch_of { iterm roots } {
+  while { 1 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [$inst getName] in $roots } {
+      return [$inst getName]
+    }
+    set iterm ""
+    foreach candidate [$inst getITerms] {
+      if { [$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK} } {
+        set iterm $candidate
+      }
+    }
+    if { $iterm == "" || [$iterm getNet] == "NULL" } {
+      return ""
+    }
+  }
+}
+set tap_pins [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set tap [branch_of [sta::sta_to_db_pin $pin] $roots]
+  if { $tap == "" } {
+    utl::error FLW 412 "[get_full_name $pin] hangs on no tap."
+  }
+  dict lappend tap_pins $tap $pin
+}
+proc latest_by_tap { tap_pins } {
+  set latest [dict create]
+  dict for {tap pins} $tap_pins {
+    set time 0.0
+    foreach pin $pins {
+      set time [expr { max($time, [get_property $pin arrival_max_rise]) }]
+    }
+    dict set latest $tap $time
+  }
+  return $latest
+}
+set pad_delay 0.1
+set latest [latest_by_tap $tap_pins]
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+set pads 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  set added 0
+  dict for {tap time} $latest {
+    set count [expr { int(floor(($target - $time) / $pad_delay + 0.4)) }]
+    if { $count <= 0 } {
+      continue
+    }
+    lassign [[$block findInst $tap] getLocation] x y
+    for { set index 0 } { $index < $count } { incr index } {
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $tap/A] \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu + 20 * ($index + 1) }]] \
+        -buffer_name clk_pad -net_name clk_pad_net
+    }
+    incr added $count
+  }
+  if { $added == 0 } {
+    break
+  }
+  incr pads $added
+  estimate_parasitics -placement
+  set latest [latest_by_tap $tap_pins]
+}
+dict for {tap time} $latest {
+  utl::report [format "Tap %-26s latest register %.3f ns, target %.3f ns" $tap $time $target]
+}
+utl::report "$pads pad buffers ahead of the taps."
+
 # SRAM CLOCK PINS
 # Each macro joins the leaf net of its slice, within 200 um of its clock pin and with room under
 # the fanout limit of 8, whose flops are clocked closest to 0.1 ns before the slice's latest flop.
 # Failing that, it joins the nearest leaf net of its slice that has room.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set dbu [$block getDbUnitsPerMicron]
 foreach record $::sram_clock_pins {
   lassign $record name pins flops
   set macro [$block findInst $name]

@@ -34,8 +34,12 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.0 -verbose
+
+# The resizer judges slew on its own placement estimate, not on the routes, and routed nets of
+# 500 um or more from an sg13g2_buf_4 reached 1.4 ns at sign-off's slow corner. Nets over 400 um
+# are therefore buffered whatever their estimated slew.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400 -verbose
+repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
@@ -68,7 +72,7 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed 1 -droute_end_iter 64 \
   -verbose 1]
 detailed_route {*}$route_args
-if { [repair_antennas] } {
+for { set round 0 } { $round < 3 && [repair_antennas] } { incr round } {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

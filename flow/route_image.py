@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Draws a routed GDS as a PNG: SRAM outlines, signal routing on Metal2 to Metal5 and the grid on
-TopMetal1. Only the top cell's own shapes are drawn, so cell and macro interiors stay out."""
+"""Draws a routed GDS as a PNG: SRAM outlines and signal routing on Metal2 to Metal5. Only the top
+cell's own shapes are drawn, so cell and macro interiors stay out, and shapes wider than 1 um,
+which are the supply straps, are left out too."""
 
 import argparse
 import sys
@@ -15,9 +16,10 @@ STYLE = [
     ("Metal3", (30, 0), 0x2e9e5b, 0x2e9e5b, 0),
     ("Metal4", (50, 0), 0xd08a2c, 0xd08a2c, 0),
     ("Metal5", (67, 0), 0xb5452a, 0xb5452a, 0),
-    ("TopMetal1", (126, 0), 0x7a5aa6, 0x7a5aa6, 0),
     ("outline", None, 0xffffff, 0x000000, 1),
 ]
+
+STRAP_HALF_WIDTH = 500  # database units of 1 nm
 
 
 def main():
@@ -44,7 +46,9 @@ def main():
         index = source.find_layer(db.LayerInfo(*gds))
         if index is None:
             sys.exit(f"{args.gds}: no {name} layer")
-        drawing.shapes(layers[name]).insert(top.shapes(index))
+        shapes = db.Region(top.shapes(index))
+        straps = shapes.sized(-STRAP_HALF_WIDTH).sized(STRAP_HALF_WIDTH)
+        drawing.shapes(layers[name]).insert(shapes - straps)
 
     macros = 0
     for instance in top.each_inst():

@@ -201,6 +201,75 @@ corners on placement estimates (run 5: +0.005 ns setup at slow, +0.060 ns
 hold at fast). Global route overflowed nowhere, with Metal3 the busiest
 layer at about 36%.
 
+Runs 11 to 15: the clock on upper metal, taps and an own trunk
+--------------------------------------------------------------
+
+These runs start from the same placed database as run 5 and measure the tree
+in the same way, after ORFS's global route with the route settings of
+``flow/route.mk``. A reading of the run 9 tree came first:
+
+- Every tree cell is an ``sg13g2_buf_16``, and one stage costs 0.12 to
+  0.16 ns at the slow corner, about 0.10 ns of it in the cell.
+- The root takes 1.0 ns to reach the first H-tree buffer. The port drives
+  608 um of wire to a buffer that ``-repair_clock_nets`` added, because the
+  tree builder puts its root buffer at the centre of the six gates, 1.4 mm
+  from the pin. The gate cell then adds 0.22 to 0.34 ns.
+- The latency balancer pads 4 buffers ahead of the fft gate, 7 ahead of the
+  ext gate and 14 at the port for the always-on registers.
+- 90% of the clock wiring lies on Metal2 and Metal3 (2.5 and 1.5 ohm/um,
+  against about 0.65 ohm/um on Metal4 and Metal5).
+- The latest sink (3.831 ns, in ``u_bank_1_3``) sits behind a 0.85 ns stage
+  whose net runs from band U to five flops below row 2, around two SRAMs.
+
+Run 11 kept the clock on Metal4 and Metal5 (``set_routing_layers -clock``,
+stored in the database, and ``set_wire_rc -clock`` for the tree builder).
+Every branch got 0.35 to 0.6 ns faster, but global route keeps a net that
+reaches a flop on the signal layers, so the long net into row 2 stayed on
+thin metal and got worse.
+
+Run 12 gave each branch a tap buffer for every region of the core that rows
+2 and 3 cut out (north, middle, south), at the centroid of its sinks there.
+The long net was gone and every SRAM came within 0.2 ns of its slice, but the
+tree builder's balancer misjudged the taps and added 83 delay buffers.
+
+Runs 13 and 14 built the project's own trunk (a buffer at the pin, hubs in
+band U and band L on the centre line, ``sg13g2_buf_16`` at most 600 um apart),
+let the tree builder work only below the 14 taps (``-clk_nets``), and padded
+ahead of the taps in the hook. Run 13's pad loop raised its own target each
+round. Run 14 fixes the target at the deepest tap as built. Run 15 added
+``-balance_levels``, which this OpenROAD ignores (``CTS-0132``), and repeated
+run 14 to the last digit, so the trunk, taps and pads are reproducible.
+
+=============================  ==============  ==============  ==============  ==============  ==============
+Figure                         Run 11          Run 12          Run 13          Run 14 (15)     Run 9 (ref.)
+=============================  ==============  ==============  ==============  ==============  ==============
+Change                         Metal4, Metal5  region taps     own trunk       fixed target    stock tree
+Insertion delay, clk (ns)      3.495           3.968           3.670           3.184           3.831
+Skew, clk (ns)                 1.097           1.293           0.586           0.577           0.997
+Register spread, clk (ns)      1.097           1.293           0.586           0.577           0.997
+Worst macro advance (ns)       0.833           0.114           0.185           0.140           0.642
+Macro pins over 0.2 ns         4               0               0               0               4
+Hold-cell area                 4.31%           4.48%           4.37%           4.24%           4.80%
+Setup WNS slow (ns)            +0.056          -0.027          +0.011          +0.019          -0.293
+Hold WNS slow (ns)             +0.113          +0.137          +0.134          +0.137          -0.081
+Hold WNS fast (ns)             +0.063          +0.060          +0.060          +0.060          -0.412
+Global route overflow          0               0               0               0               0
+=============================  ==============  ==============  ==============  ==============  ==============
+
+Run 9 was timed with the earlier flow SDC, so its slack is not comparable.
+The tree of run 14 is the one in ``flow/cts_prepare.tcl`` and
+``flow/cts_repair.tcl`` as committed with this record. It
+misses insertion by 0.18 ns and the register spread by 0.18 ns, both at the
+always-on south tap: its last net spans 611 um and drives flops, so global
+route keeps it on the signal layers, and it arrives 0.26 ns later than the
+placement estimate on which the pads were set. Without that tap the latest
+register is at 2.992 ns and the spread 0.385 ns, with no margin on either.
+Inside each tap the spread is 0.17 to 0.31 ns, because flops that hang on the
+last tree level come one buffer early. A variant that balanced the pads on a
+trial global route hung in global routing for 68 minutes and was stopped.
+The tree depends on the macro rows: the hook stops with ``FLW-0407`` if they
+move.
+
 Open
 ----
 

@@ -2,10 +2,14 @@ include = ["signoff/dmt_tx.limits.toml", "signoff/dmt_tx.power.toml"]
 design = "design.json"
 patience = 4
 
+# The flow variant to judge. make signoff passes its own FLOW_VARIANT.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/dmt_tx/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dmt_tx/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dmt_tx/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/dmt_tx/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dmt_tx/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dmt_tx/$variant/6_final.gds"
 
 # MODES
 [[mode]]
