@@ -35,10 +35,42 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# LONG ROUTED NETS
 # The resizer judges slew on its own placement estimate, not on the routes, and routed nets of
-# 500 um or more from an sg13g2_buf_4 reached 1.4 ns at sign-off's slow corner. Nets over 400 um
-# are therefore buffered whatever their estimated slew.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400 -verbose
+# 500 um or more from an sg13g2_buf_4 reached 1.4 ns at sign-off's slow corner. The buffer or
+# inverter that drives a pin over the slew limit on the extracted routes is swapped for the
+# strongest of its kind first. Buffering every net over 400 um instead put 4,536 buffers in, and
+# the incremental global route of their 12,453 nets had not ended after 20 minutes.
+set violators $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+report_check_types -max_slew -violators -scenes slow > $violators
+set upsized {}
+foreach line [split [exec cat $violators] "\n"] {
+  if { ![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if { $net == "" } {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    if { [regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $cell -> kind] } {
+      replace_cell $inst sg13g2_${kind}_16
+      lappend upsized [get_full_name $inst]
+    }
+  }
+}
+utl::report "[llength [lsort -unique $upsized]] drivers of routed nets over the slew limit upsized."
+
+# The resizer refuses a netlist changed since the last estimate (EST-0104), so the estimate is
+# made again and the routes' parasitics are read over it.
+estimate_parasitics -placement
+foreach corner { slow fast } {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+}
+
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

@@ -86,3 +86,36 @@ Fixes for pass 2:
   into groups of eight behind buffers of the driver's cell.
 - The ECO stage repairs slew and capacitance with a 10% margin, then setup
   and hold, on the extracted parasitics.
+
+Pass 2
+------
+
+Pass 2 ran the flow of commit cdeab9f from synthesis, with the tree of
+run 5. The clock fanout split put the 32 leaf buffers of ``reg_clk`` behind
+four buffers. At global route setup missed by 0.195 ns and hold by 0.126 ns
+at fast. The ECO stage ran through this time: it read 1,000 nets of moved,
+resized or new cells out and routed them again, with 60 buffers and 139
+resized cells for slew and 45 hold buffers. Its own extraction afterwards::
+
+    slow: setup WNS -0.072 ns, TNS -0.23 ns; hold WNS 0.076 ns, TNS 0.00 ns
+    fast: setup WNS 3.522 ns, TNS 0.00 ns; hold WNS 0.026 ns, TNS 0.00 ns
+
+Sign-off on the result (``--out build/signoff/pass2``) passed sdc and
+exceptions, and hold at every corner. What failed:
+
+=============  ======  ================================================================
+Check          Result  Cause
+=============  ======  ================================================================
+antenna        FAIL    ``net27997`` on Metal3 at an ``a22oi`` input, ratio 438 of 200
+electrical     FAIL    111 pins over 1.0 ns slew at slow (worst 1.41 ns), three at
+                       typical; SRAM output ``u_bank_1_2`` A_DOUT[10] at 67.7 fF of 64
+slack          FAIL    setup -0.016 ns at slow, one SRAM read into ``u_bank_1_2``
+clocks         FAIL    clock slew 298 ps at typical on three flops of ``u_bank_1_0``
+=============  ======  ================================================================
+
+The slew misses sit on nets of 250 to 940 um, mostly from ``sg13g2_buf_4``
+placement buffers. The ECO's own extraction read the same slews before and
+after its repair (1.48 and 1.49 ns at ``_111620_/A``), so ``repair_design``
+had not judged them on the SPEF but on its own placement estimate. The ECO
+now buffers every net over 400 um, repairs setup with a 0.05 ns margin and
+repeats antenna repair up to three times.
