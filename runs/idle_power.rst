@@ -149,12 +149,21 @@ The last row was a real fault of the first build. Verilator leaves names that
 begin with an underscore out of the trace unless told otherwise, which hid
 34,869 of the 55,706 instances. The build now passes ``--trace-underscore``.
 
+Sign-off pass 3
+---------------
+
+``make signoff FLOW_VARIANT=tree`` ran the check end to end on the final
+netlist and extraction of routing pass 3, with the diode fix in place::
+
+    idle: 178203 of 178203 pins annotated (100.00%), 2250 SPEF pins of cells outside the netlist
+    idle standard-cell power 5.404 mW, full load 79.285 mW, ratio 6.82%, limit 15.00%
+    PASS
+
 Not checked
 -----------
 
-- The trial figures rest on the global-route estimate, and the final ones on
-  routing pass 1. The run is to be repeated on the final database that
-  sign-off takes.
+- ``make idle-power-bad`` ran again after the diode fix, on the pass 3 dumps,
+  and failed both inputs as it should. Nothing else about the check changed.
 - The simulation has zero delay, so glitches are not counted. That lowers
   full-load power more than idle power, and the ratio comes out high rather
   than low.

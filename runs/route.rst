@@ -119,3 +119,64 @@ after its repair (1.48 and 1.49 ns at ``_111620_/A``), so ``repair_design``
 had not judged them on the SPEF but on its own placement estimate. The ECO
 now buffers every net over 400 um, repairs setup with a 0.05 ns margin and
 repeats antenna repair up to three times.
+
+Pass 3
+------
+
+Pass 3 ran from synthesis in the flow variant ``tree``, with the trunk tree
+of clock tree run 14 and the final ECO of commit 6bc9149. At global route
+setup missed by 0.117 ns at slow on one path and hold was met at both
+corners. Detailed routing took 21 minutes and left no antenna violation.
+Before the ECO, on the stage's own extraction::
+
+    slow: setup WNS -0.239 ns, TNS -0.24 ns; hold WNS -0.046 ns, TNS -0.23 ns
+    fast: setup WNS 3.558 ns, TNS 0.00 ns; hold WNS -0.075 ns, TNS -0.89 ns
+
+A first ECO that buffered every net over 400 um inserted 4,536 buffers and
+routed 12,453 nets again. Its incremental global route ran single-threaded
+for over 20 minutes and was stopped. The ECO now upsizes the buffer or
+inverter that drives a pin over the slew limit on the extracted routes (152
+drivers), and then repairs as before (45 buffers, 39 resized cells, 6 hold
+buffers, 1,481 nets routed again). After it::
+
+    slow: setup WNS 0.374 ns, TNS 0.00 ns; hold WNS 0.037 ns, TNS 0.00 ns
+    fast: setup WNS 3.559 ns, TNS 0.00 ns; hold WNS 0.001 ns, TNS 0.00 ns
+
+``make signoff FLOW_VARIANT=tree`` then ran sign-off (``--record``, 25
+minutes) beside the project's own checks. Sign-off passed 28 checks and
+failed two:
+
+=============  ======  ================================================================
+Check          Result  Cause
+=============  ======  ================================================================
+electrical     FAIL    35 pins over 1.0 ns slew at slow (worst 1.334 ns at
+                       ``place27746/A``), one at typical; ``u_bank_1_2`` A_DOUT[2] and
+                       A_DOUT[7] at 75.4 and 69.4 fF of 64
+clocks         FAIL    240.7 ps of 150 at typical on one clock pin of ``u_bank_1_1``
+=============  ======  ================================================================
+
+Slack passed at every corner in both modes (setup +0.354 ns at slow, hold
++0.039 ns at slow, +0.019 ns at typical and +0.008 ns at fast). Antenna,
+routing, DRC, LVS, static drop (0.07%), power (47.2 mW), equivalence,
+gatesim, crossings, coverage, mutants and faults passed. ``record`` wrote
+``runs/signoff.csv``. The run ended in SIGNOFF FAIL, since
+``signoff/pending`` was written after it started. With the file in place,
+``--only clocks,electrical`` read both checks as OPEN.
+
+The own checks on the same database:
+
+==================  ======  ======================================================
+Check               Result  Figures
+==================  ======  ======================================================
+scan_shift          PASS    all nine chains shift through
+reset_xcheck        PASS    no control output unknown after reset (RTL, netlist)
+utilization         PASS    53.01% at the floorplan
+clock_tree          FAIL    insertion 3.222 ns, skew and spread 0.606 ns,
+                            ``u_bank_1_1`` SRAM 0.212 ns ahead, hold cells 4.44%
+idle_power          PASS    5.404 of 79.285 mW of standard-cell power, 6.82%
+==================  ======  ======================================================
+
+Not done in this pass: buffering of the remaining long nets and of the two
+SRAM outputs, a second ECO round, the stepping-B hold margin (8 ps at fast
+against the 20 ps that 60 ps of uncertainty needs), and the kit's extra DRC
+rules.

@@ -136,8 +136,73 @@ records named in the last column give the report lines.
      - 910,381
      - Clock tree and SRAM input hold
 
+   * - clock tree 11
+     - global route
+     - +0.056
+     - 0
+     - +0.113 / +0.063
+     - 0
+     - not run
+     - 916,956
+     - Clock tree and SRAM input hold
+   * - clock tree 12
+     - global route
+     - -0.027
+     - -0.03
+     - +0.137 / +0.060
+     - 0
+     - not run
+     - 912,558
+     - Clock tree and SRAM input hold
+   * - clock tree 13
+     - global route
+     - +0.011
+     - 0
+     - +0.134 / +0.060
+     - 0
+     - not run
+     - 916,766
+     - Clock tree and SRAM input hold
+   * - clock tree 14, repeated as 15
+     - global route
+     - +0.019
+     - 0
+     - +0.137 / +0.060
+     - 0
+     - not run
+     - 911,048
+     - Clock tree and SRAM input hold
+   * - routing pass 1, flow f0ac772
+     - GDS without the ECO, sign-off
+     - -0.257
+     - -0.26
+     - -0.261 / -0.269
+     - 0
+     - 0 markers
+     - 925,700
+     - Routing and the first sign-off runs
+   * - routing pass 2, flow cdeab9f
+     - GDS with the ECO, sign-off
+     - -0.016
+     - -0.02
+     - met
+     - 0
+     - 0 markers
+     - not recorded
+     - Routing and the first sign-off runs
+   * - routing pass 3, flow 6bc9149
+     - GDS with trunk tree and ECO, sign-off
+     - +0.354
+     - 0
+     - +0.039 / +0.008
+     - 0
+     - 0 markers
+     - 922,956
+     - Routing and the first sign-off runs
+
 The overflow column is the global route of the placed design, run as an
 estimate, except for the clock tree runs, whose global route is a stage of
 its own. Their slack is taken on propagated clocks, on placement estimates
-after the tree in run 1 and on global-route parasitics from run 2 on. No run
-has reached detailed routing or DRC.
+after the tree in run 1 and on global-route parasitics from run 2 on. The
+routing passes give sign-off's own slack, on its extraction, at slow and
+(for hold) slow and fast, and its DRC.

@@ -10,87 +10,92 @@ extension with a raised-cosine overlap of up to 255 samples, and sends one
 with 16 SRAM macros. The DMT transmitter specification, the interface note
 with every port and register, and the design review are in `doc/`.
 
-![Placed layout](runs/place.png)
+![Routed layout: SRAMs and signal routing on Metal2 to Metal5](runs/layout.png)
 
-The design is **not signed off**. It has been carried through global
-placement with scan chains, and through a trial clock tree and global route
-that do not yet meet the clock and hold targets. Detailed routing, GDS,
-sign-off and the stepping-B ECO are still to come. The figures below come from the commits and
-runs named in the table.
+The design is **not signed off**. The full block runs from RTL to GDS.
+Sign-off pass 3 on the routed layout passed every check but two (clocks and
+electrical: one clock pin's slew, 35 pins of data slew and two SRAM outputs'
+capacitance) and ended in SIGNOFF FAIL, because `signoff/pending` did not
+exist yet. With those items listed, a rerun of the two checks
+(`--only clocks,electrical`) reads OPEN. The project's own clock tree check
+misses insertion, skew and spread by small margins. Every open item is
+listed in `signoff/pending`. The RTL is frozen at
+commit 332a9fe. Figures below come from sign-off pass 3 (flow of commit
+6bc9149, variant `tree`, `build/signoff/dmt_tx`), unless the row names
+another run.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Placement figures are
-estimates with ideal clocks and no extracted parasitics. The project's own
-records are in `runs/`.
-
 | Target (slow corner 1.08 V, 125 C, 5% OCV) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 105.984 MHz (9.435 ns) | setup WNS +0.833 ns, TNS 0 (func), +0.031 ns (flow SDC with scan free) | placement run 4, commit 41372c8 |
-| Setup uncertainty | 300 ps | in every SDC; `signoff --early` sdc check passes | early run on placement run 4 |
-| Hold, 40 ps (stepping B 60 ps) | slack >= 0 at slow and fast | -0.644 ns slow, -0.255 ns fast on SRAM inputs before repair (DR-1); -0.081 ns slow, -0.412 ns fast at global route after the trial tree's repair | placement run 4; clock tree run 5, commit 1fd224b |
-| Max data transition | 1.0 ns (B 0.75 ns) | not measured yet | |
-| Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | constrained from the mean clock arrival; early sdc and constrained checks pass | early run on placement run 4 |
-| Clock skew, insertion | 0.6 ns, 3.0 ns | 1.00 ns skew, 3.83 ns insertion, macros up to 0.64 ns ahead of their slices (trial tree, not met) | clock tree run 5, commit 1fd224b |
-| Idle power | <= 15% of full load | not measured yet | |
-| Hold buffers | <= 10% of cell area | 4.80% (1,342 delay cells plus repair buffers) | clock tree run 5 |
-| Outline, utilization | 1.5:1, 53% at start | 3,562 x 2,374 um, 53.01% at floorplan, 55.0% placed | placement run 1 and 4 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | grid on Metal1, Metal5, TopMetal1; routing Metal2 to Metal5; floorplan check passes | placement run 4 |
-| Static IR drop | <= 2% per rail | not run yet | |
-| Instances | about 30,000 | 50,357 placed (34,877 logic, 5,412 scan flops, 7,377 buffers, 2,691 ties, 16 macros) | placement run 4 |
-| Symbol period | 26,496 cycles | 26,496 | bench workload, commit 8ec0bb6 |
+| Core clock | 105.984 MHz (9.435 ns) | setup WNS +0.354 ns (func, slow), +1.234 ns (shift) | sign-off pass 3 |
+| Setup uncertainty | 300 ps | in both mode SDCs; sdc check passes | sign-off pass 3 |
+| Hold, 40 ps (stepping B 60 ps) | slack >= 0 at slow and fast | +0.039 ns slow, +0.019 ns typical, +0.008 ns fast | sign-off pass 3 |
+| Max data transition | 1.0 ns (B 0.75 ns) | **35 pins over at slow, worst 1.334 ns; 1 at typical** | sign-off pass 3 |
+| Capacitance | Liberty limits | **two SRAM outputs of `u_bank_1_2` at 75.4 and 69.4 fF of 64** | sign-off pass 3 |
+| Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | met; port registers within 0.216 ns of the mean arrival | sign-off pass 3 |
+| Clock skew, insertion | 0.6 ns (0.4 over registers), 3.0 ns | **0.606 ns skew and spread, 3.222 ns insertion**, SRAM advance up to 0.212 ns (limit 0.2) | `make own-clock_tree` on the final extraction |
+| Clock slew | 150 ps at typical | **240.7 ps on one of 5,412 clock pins** | sign-off pass 3 |
+| Idle power | <= 15% of full load | 6.82% (5.40 of 79.29 mW of standard-cell power) | `make own-idle_power` in `make signoff` on the pass 3 database |
+| Power at full load | | 47.2 mW at typical (clock 21.3 mW, SRAMs 8.3 mW) | sign-off pass 3 |
+| Hold buffers | <= 10% of cell area | 4.44% | `make own-clock_tree` |
+| Outline, utilization | 1.5:1, 53% at start | 3,582 x 2,397 um die, 53.01% at floorplan, 56.9% final | floorplan check; sign-off pass 3 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1; routing check passes | sign-off pass 3 |
+| Static IR drop | <= 2% per rail | 0.07% (0.82 mV), fed at assumed TopMetal2 crossings | sign-off pass 3 |
+| DRC, LVS, antennas | clean | no DRC marker (extra rules left out), LVS clean, no antenna violation | sign-off pass 3 |
+| Instances | about 30,000 | 57,753 placed cells (40,289 logic cells and 5,412 flops at synthesis) | sign-off pass 3 |
+| Symbol period | 26,496 cycles | 26,496 | bench workload |
 | Samples a symbol | 8,832 | 8,832 | bench workload |
 | Latency | <= 53,024 cycles | 53,002 | bench workload |
-| Chain SQNR (full-load random symbol) | | 66.16 dB | `make model-check` |
-| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | `make mutants`, commit 8ec0bb6 |
-| RTL coverage (not yet required) | 90% lines and branches | 99.8% lines, 99.1% branches | `make coverage`, commit 5b8a7d7 |
+| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | sign-off pass 3 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off pass 3 |
+
+Bold figures miss their target and stand in `signoff/pending`.
 
 ## What is closed and what is open
 
-Closed, at the commits above:
+Closed:
 
-- Specification, interface note and design review (DR-1 to DR-16).
-- Bit-exact reference model with its checks (bank separation over all 13
-  passes, twiddles over all 8,192 angles, termination, SQNR), each seen to
-  fail on a planted fault.
-- Full RTL with two complex multipliers (`FFT_MULTIPLIERS` = 2, the run
-  record "Trial synthesis and the multiplier count" gives the reason).
-- Top-level testbench with eleven runs, all passing on the RTL and on the
-  synthesized netlist from random and all-ones starts (sign-off's gatesim on
-  the synthesized netlist). The bench figures meet their goals.
-- Mutants over both draws, and three deliberate faults that the bench catches.
-- Scan shift through all nine chains of the placed database (eight of 659 or
-  660 flops on `clk`, one of 138 on `reg_clk`), and a four-state Icarus run in
-  which no control output is unknown after reset, on the RTL and the
-  synthesized netlist (run record "Scan shift and reset simulation").
-- Constraints for `func` and `shift`, and the flow through global placement:
-  floorplan by rows, macros and pins by script, power grid, scan replacement
-  and stitching into nine chains, placement with no global-route overflow and
-  positive setup slack at the slow corner. `signoff run --early` passes.
+- Specification, interface note and design review (DR-1 to DR-16), and the
+  bit-exact reference model with its checks.
+- RTL, frozen at commit 332a9fe. The first full sign-off run called for no
+  RTL change, and coverage runs in CI from the freeze.
+- In sign-off pass 3: bench, gatesim on the final netlist, equivalence with
+  the synthesized netlist and with the RTL, crossings, structure, coverage,
+  mutants, faults, setup and hold at every corner in both modes, port
+  budgets, sdc, exceptions, placement, macros, grid, antennas, routing,
+  power, static drop, DRC and LVS.
+- The project's own checks on the final database: scan shift through all
+  nine chains, the four-state reset run, the floorplan and utilization check,
+  hold-buffer area, and idle power.
 
-Open:
+Open (each row of `signoff/pending`):
 
-- The clock tree (`make cts`, `make grt`) runs but does not converge: at
-  global route insertion is 3.83 ns (limit 3.0), skew 1.00 ns (limit 0.6),
-  two SRAMs lead their slices by 0.64 ns (limit 0.2), setup misses by
-  0.29 ns on scan-enable crossings and hold by 0.41 ns at the fast corner
-  (run record "Clock tree and SRAM input hold"). One delay cell gives about
-  0.6 ns at the slow corner, not the 0.94 ns of the hold budget.
-- Detailed routing, antennas, fill, GDS, and `make signoff` with every check.
-  Until that run no sign-off figure exists, and the design is not signed off.
-- The placed instance count (50,357) is well above the estimate of about
+- Data slew at slow on 35 pins of long routed nets, and two SRAM outputs of
+  `u_bank_1_2` over their capacitance limit. The post-route ECO upsizes the
+  drivers of such nets, but does not buffer them: buffering every net over
+  400 um put 4,536 buffers in, and the incremental global route did not end.
+- The clock tree (run record "Clock tree and SRAM input hold", runs 11 to
+  15): an own trunk with a tap for each region of each branch gives 3.22 ns
+  insertion and 0.61 ns skew after routing. The always-on south tap's last
+  net stays on the signal layers and arrives later than its pads were set
+  for. One clock pin reaches 241 ps of slew at typical, and the SRAM of
+  `u_bank_1_1` leads its slice by 0.212 ns.
+- Hold at the fast corner has 8 ps of slack, which covers the 40 ps
+  uncertainty of stepping A but not the 60 ps of stepping B. The stepping-B
+  ECO is not started.
+- Idle power is measured from the testbench's own idle run with zero-delay
+  simulation, so glitches are not counted, and over the busiest window of
+  the workload. Over a whole symbol period the ratio is higher (8.7% on
+  routing pass 1).
+- The placed instance count (57,753) is well above the estimate of about
   30,000. The IFFT is about half of the logic.
-- The swap run accepts either of the two boundaries for a request that lands
-  within a few cycles of it, and judges only that SWAP, ACTIVE and the
-  samples agree.
-- A reset asserted in the middle of a clock cycle cannot be shown by
-  zero-delay simulation. The synchronized assertion for SRAM inputs, gate
-  enables and write strobes (DR-13) rests on the structure alone until the
-  crossings check runs on the final netlist.
-- The skew, hold-buffer, utilization and idle power scripts belong to the
-  sign-off pass. The scan shift and four-state reset simulations exist
-  (`make scan-check`, `make reset-check`) but have run only on the placed
-  database and the synthesized netlist, not on a final layout.
+- DRC runs without the kit's extra rules (`[decks] extra_rules = false`),
+  as a release over 10,000 cells does, because they take over an hour on
+  this die.
+- The swap run accepts either of the two boundaries for a request within a
+  few cycles of it. A surplus framer word is specified as free.
+- The hand-off views (LEF, Liberty) are not built yet.
 
 ## Layout of the repository
 
@@ -102,7 +107,7 @@ Open:
 | `tests/` | vector generator (`gen_cases.py`), generated vectors in `tests/cases/`, unit benches in `tests/unit/`, deliberate faults in `tests/faults/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's SDC |
 | `flow/` | ORFS configuration and the project's own Tcl stages |
-| `scripts/` | floorplan and scan check |
+| `scripts/` | own checks: floorplan, scan shift, four-state reset, clock tree, idle power; feed points for the drop analysis |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface note, design review |
 | `runs/` | table of runs, run records, layout picture |
@@ -122,7 +127,12 @@ The test command, which CI (`.ci/run`) calls, is:
     make ci
 
 It runs the model's checks, `signoff run signoff/dmt_tx.toml --only
-lock,design,bench,mutants`, the flow through global placement with its checks
-(unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies, floorplan and scan rules), and `signoff run --early` on
-the placed database.
+lock,design,bench,mutants`, coverage and the deliberate faults, the flow
+through global placement with its checks (unconstrained endpoints,
+constraints that match nothing, illegal macros, unconnected supplies,
+floorplan and scan rules), and `signoff run --early` on the placed database.
+
+The full pass is `make signoff`: it builds the layout to GDS (`make final`,
+about 90 minutes on eight threads), runs every sign-off check in the
+background and the project's own checks beside it, and fails on any miss
+that `signoff/pending` does not list.
