@@ -161,7 +161,10 @@ routing, DRC, LVS, static drop (0.07%), power (47.2 mW), equivalence,
 gatesim, crossings, coverage, mutants and faults passed. ``record`` wrote
 ``runs/signoff.csv``. The run ended in SIGNOFF FAIL, since
 ``signoff/pending`` was written after it started. With the file in place,
-``--only clocks,electrical`` read both checks as OPEN.
+``make signoff FLOW_VARIANT=tree`` ran again on the same database (pass 3b,
+24 minutes): 29 checks passed, ``record`` matched ``runs/signoff.csv``,
+clocks and electrical were OPEN, the own clock tree check failed and was
+listed, and the target ended in SIGNOFF OPEN with exit status 0.
 
 The own checks on the same database:
 

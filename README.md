@@ -12,17 +12,16 @@ with every port and register, and the design review are in `doc/`.
 
 ![Routed layout: SRAMs and signal routing on Metal2 to Metal5](runs/layout.png)
 
-The design is **not signed off**. The full block runs from RTL to GDS.
-Sign-off pass 3 on the routed layout passed every check but two (clocks and
-electrical: one clock pin's slew, 35 pins of data slew and two SRAM outputs'
-capacitance) and ended in SIGNOFF FAIL, because `signoff/pending` did not
-exist yet. With those items listed, a rerun of the two checks
-(`--only clocks,electrical`) reads OPEN. The project's own clock tree check
-misses insertion, skew and spread by small margins. Every open item is
-listed in `signoff/pending`. The RTL is frozen at
+The design is **not signed off**. The full block runs from RTL to GDS, and
+`make signoff` on the routed layout ends in **SIGNOFF OPEN**: 29 checks pass,
+and clocks (one clock pin's slew) and electrical (35 pins of data slew, two
+SRAM outputs' capacitance) are open. The project's own clock tree check
+misses insertion, skew, spread and one SRAM's advance by small margins; its
+other own checks pass. Every open item is listed in `signoff/pending`. The RTL is frozen at
 commit 332a9fe. Figures below come from sign-off pass 3 (flow of commit
 6bc9149, variant `tree`, `build/signoff/dmt_tx`), unless the row names
-another run.
+another run; the rerun of `make signoff` with `signoff/pending` in place
+(pass 3b) gave the same figures.
 
 ## Targets and results
 
