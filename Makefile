@@ -400,6 +400,19 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS_B)/6_final.gds
 	cat $(OWN_WORK)/stepping_a.log $(OWN_WORK)/stepping_b.log; \
 	exit $$status
 
+# RELEASE
+# Both configurations under the release bars, where an open item fails, once make signoff has built
+# and judged both revisions. Each run has a folder of its own.
+.PHONY: release
+
+release:
+	signoff run signoff/dmt_tx.toml -D variant=$(FLOW_VARIANT) --release -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/release_a > $(OWN_WORK)/release_a.log 2>&1 & a=$$!; \
+	signoff run signoff/dmt_tx_b.toml -D variant=$(VARIANT_B) --release -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/release_b > $(OWN_WORK)/release_b.log 2>&1 & b=$$!; \
+	status=0; wait $$a || status=1; wait $$b || status=1; \
+	tail -n 3 $(OWN_WORK)/release_a.log $(OWN_WORK)/release_b.log; exit $$status
+
 # EXTRA DRC RULES
 # The kit's extra rules take over an hour on this die, and sign-off leaves them out of a release
 # over 10,000 cells, so they run once on each final database, from a copy of the configuration

@@ -51,7 +51,7 @@ eco_round = $(ORFS_B) $(ECO_SETTINGS) run RUN_SCRIPT=eco/stepping_b.tcl RUN_LOG_
             ECO_INPUT=$(1) ECO_OUTPUT=$(2)
 
 $(STAMPS_B)/6_eco.sha: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/1_2_yosys.v \
-                       eco/eco.mk eco/extract.tcl eco/stepping_b.tcl constraints/stepping_b.sdc FORCE
+                       eco/eco.mk eco/extract.tcl eco/stepping_b.tcl eco/split_nets.tcl constraints/stepping_b.sdc FORCE
 	$(content_hash)
 
 $(RESULTS_B)/6_final.gds: $(STAMPS_B)/6_eco.sha

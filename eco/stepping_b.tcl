@@ -120,6 +120,9 @@ utl::report "[llength [lsort -unique $upsized]] drivers of routed nets over the 
 # for routes that run longer than the estimate. The hold margin on top of the 60 ps uncertainty
 # covers the difference between the estimate of new nets and their routes.
 read_routes
+source eco/split_nets.tcl
+set split_candidates [split_candidates [expr { 0.9 * 0.75 }]]
+utl::report "[dict size $split_candidates] routed nets with a load over 90% of the limit after upsizing."
 repair_design -slew_margin 30 -cap_margin 10 -verbose
 
 foreach inst [$block getInsts] {
@@ -138,6 +141,11 @@ if { [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
 }
 report_corners "after repair, on estimates for changed nets"
+
+# Buffers on the routes of the nets listed after upsizing (eco/split_nets.tcl). They come after
+# timing repair, whose estimate would give each half of a split net the old net's routes.
+set split [split_nets $split_candidates]
+utl::report "[llength $split] routed nets split by a buffer."
 
 # PLACEMENT
 # Unchanged cells are LOCKED, so that only new and resized cells move, and get their status back
