@@ -128,3 +128,16 @@ handoff-check-bad: $(HANDOFF_WORK)/A/check.log
 	! $(MAKE) --no-print-directory pin-order-check \
 	  PIN_ORDER_COMMITTED=$(HANDOFF_WORK)/bad/pin_order_swapped/committed_pin_order.txt > $(HANDOFF_WORK)/bad_pin_order.log 2>&1
 	grep -q "reg_write" $(HANDOFF_WORK)/bad_pin_order.log
+
+# LIBERTY REVISIONS
+# The slack of each revision's views with the platform's standard-cell Liberty (0.1.3, as in
+# sign-off) and with the kit's later one, one session a corner and Liberty. A comparison for the
+# integration note, not a check against a limit.
+.PHONY: handoff-liberty-revision
+
+handoff-liberty-revision: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/MANIFEST)
+	for revision in $(HANDOFF_REVISIONS); do \
+	  echo "stepping $$revision"; \
+	  $(PYTHON_EXE) scripts/handoff/liberty_revision.py $(HANDOFF)/$$revision \
+	    --work $(HANDOFF_WORK)/$$revision/liberty_revision || exit 1; \
+	done

@@ -278,3 +278,70 @@ long nets. Both rounds judged the ECO's own new buffers on estimates, as A's
 ECO does, and the routes came out slower. A step that puts a buffer at the
 middle of such a routed net, on the extraction, was not written, so B is not
 signed off.
+
+Third attempt: a buffer on the routed wire
+------------------------------------------
+
+The two pins left were read on B's database with sign-off's extraction.
+Both are the only load of a two-pin net whose driver is already
+``sg13g2_buf_16``:
+
+==============  =================  ====================  ==============  ==========  ========
+Load            Driver             Placed apart          Routed length   Wire cap.   Wire R
+==============  =================  ====================  ==============  ==========  ========
+wire37448/A     wire41856/X        155 + 763 um          2,705 um        0.588 pF    1,714 Ω
+wire36269/A     place29995/X       134 + 506 um          2,255 um        0.478 pF    not read
+==============  =================  ====================  ==============  ==========  ========
+
+Both nets cross a row of SRAMs (``u_tone_1`` and ``u_bank_1_1``; the
+space under ``u_bank_1_2``), and the router took each round it through the
+channel between the SRAM columns, at two to three times the placed length.
+The resizer buffers a net on its Steiner estimate, which runs straight over
+the SRAMs where no buffer can stand, and so saw nothing to mend; upsizing
+had already been done. In the run before, ``wire37448/A`` went from
+0.839 ns on A's database to 0.891 ns after round 1; the cause of that change
+was not traced.
+
+``eco/split_nets.tcl`` (commit 66bdea6) puts a buffer on the routed wire
+itself. In each round, after the drivers are upsized, every load still over
+90% of the limit (0.675 ns) on the extracted routes is listed with its
+driver. Once timing repair is done, the net's wire is read from the
+database as a graph of its points, the route from the driver to the
+farthest listed load is found, and an ``sg13g2_buf_16`` is inserted for
+those loads at the point of that route nearest its middle that lies on a
+row and outside every SRAM and hard blockage. The buffer is legalized with
+the other new cells, and the nets on both sides are routed again. A net
+that the repair has already changed is left as it is. The split comes after
+timing repair because the resizer's estimate, read over the old routes,
+would give each half of a split net the old net's wire.
+
+Run: ``make eco NUM_CORES=8`` in the clone of pass 5 with the ECO files of
+commit 66bdea6, on A's pass 5 database (40 minutes beside another run).
+
+.. code-block:: text
+
+   6_0_start:  slow: setup WNS 0.098 ns; hold WNS 0.175 ns; 6 pins over the slew limit
+   round 1:    2 drivers upsized; 11 routed nets with a load over 90% of the limit after upsizing
+               split: net29995, route 2255 um to wire36269/A, buffer eco_split_4 at (1825.0, 1440.2) um, 1125 um from the driver
+               split: net41856, route 2705 um to wire37448/A, buffer eco_split_6 at (1411.9, 1249.1) um, 1371 um from the driver
+               7 routed nets split by a buffer (4 left to the repair, which had buffered them)
+   6_0_round1: slow: 2 pins over the slew limit (place31309/A 1.106 ns, wire37444/A 0.777 ns)
+   round 2:    2 drivers upsized; 1 net listed, buffered by the repair first; 0 split
+   6_final:    slow: setup WNS 0.122 ns; hold WNS 0.181 ns; 0 pins over the slew limit
+               typ:  hold WNS 0.089 ns; 0 pins over the slew limit
+               fast: hold WNS 0.049 ns; 0 pins over the slew limit
+   against stepping A (62103 cells without fill): 110 added, of them 1 hold cells; 35 resized, 13 moved, 0 removed
+
+Sign-off of that database (``--only timing,frozen,goals``): every slew item
+passed at every corner, and electrical failed only on the two pending rows
+of B, under which nothing failed any more; slack passed in both modes with
+60 ps (setup +0.122 ns, hold +0.181 / +0.106 / +0.049 ns); frozen passed;
+``cells_moved`` 13, ``cells_resized`` 35, ``cells_added`` 81 (sign-off
+counts no antenna diode). The rows were removed, and the release run below
+builds and judges B from a fresh clone.
+
+Round 1's new routes made ``place31309/A`` worse (0.788 to 1.106 ns) before
+round 2 mended it, so the result rests on the second round. A third round
+is not run. ``repair_design`` still buffers a listed net on its estimate
+before the split can reach it, as in round 2; that net met the limit after
+its routes, but the stage does not hold listed nets back from the repair.
