@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who had only the requirements and the plan. Each finding below was shown
-with a concrete failing case. DR-1 to DR-10 came from the first round and
-changed the plan before the specification was written. DR-11 to DR-16 came
-from a second reading of the plan and are settled in the specification and
-the interface note. DR-17 to DR-30 came from a review of the clock tree as
-built, before it was frozen for stepping B. That reviewer had only the
+The plan was read for faults before design work, independently of its
+writing and from the requirements and the plan alone. Each finding below was
+shown with a concrete failing case. DR-1 to DR-10 came from the first round
+and changed the plan before the specification was written. DR-11 to DR-16
+came from a second reading of the plan and are settled in the specification
+and the interface note. DR-17 to DR-30 came from a reading of the clock tree
+as built, before it was frozen for stepping B. That reading had only the
 requirements and the specification's section "Clocks and gating", and worked
 four cases: idle gating coverage, insertion to the farthest SRAM, hold at the
 SRAM inputs and scan shift with every gate open.

@@ -181,10 +181,10 @@ The supply pins VDD and VSS are the TopMetal1 straps of the core grid. They
 run north to south over the full height, 2.2 um wide, 47 for each net at a
 pitch of 75.6 um. The first VSS strap is centred at x = 23.68 um and the
 first VDD strap at x = 61.48 um, 37.8 um east of it. TopMetal2 belongs to
-the chip. We assume chip TopMetal2 straps running east to west every 200 um
+the chip. The block assumes chip TopMetal2 straps running east to west every 200 um
 for each net, VDD and VSS 100 um apart and the first VDD strap 50 um above
 the south edge (DMT transmitter specification, Power grid). Their crossings
-with our straps give 564 feed points on each net. Sign-off fed the grid
+with the block's straps give 564 feed points on each net. Sign-off fed the grid
 there, so a chip grid with fewer or wider spaced feed points needs a drop
 analysis of its own.
 

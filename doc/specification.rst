@@ -470,7 +470,7 @@ reset, and ``scan_en`` opens every gate.
 Budget at the slow corner: insertion delay at most 3.0 ns and skew at most
 0.6 ns over all sinks of a clock, macro pins included. The skew splits into
 at most 0.2 ns of macro advance and 0.4 ns of spread over the registers. The
-farthest sinks are about 3.8 mm of route from the north pin. We budget 0.8 ns
+farthest sinks are about 3.8 mm of route from the north pin. The budget is 0.8 ns
 for the trunk, 0.35 ns for the gate and 1.4 ns for the distribution below it
 (fanout 8 at most), which keeps 0.45 ns in hand.
 
@@ -554,8 +554,8 @@ clock to Q - 0.2 ns macro clock advance gives about 0.94 ns to add. One
 most delay cells. Delay cells and repair buffers together took 4.8% of the
 cell area in that run. There are 1,270 address, data and mask pins
 (12 x 90 on the buffers less their enables, 2 x 77 on the tone tables, 45 on
-the twiddle and 75 on the window table, enables aside) and 84 enable pins. We
-budget 1,270 ``sg13g2_dlygate4sd3_1`` and 84 ``sg13g2_dlygate4sd1_1``, about
+the twiddle and 75 on the window table, enables aside) and 84 enable pins. The
+budget is 1,270 ``sg13g2_dlygate4sd3_1`` and 84 ``sg13g2_dlygate4sd1_1``, about
 22,000 um2, 4% of the cell area, inside the 10% hold-buffer cap. If hold
 repair passes 7% of the cell area, the fallback is falling-edge input
 registers at the macros.
@@ -566,9 +566,9 @@ Power grid
 The grid uses Metal1 rails, Metal5 straps running east-west and TopMetal1
 straps running north-south, with the block's supply pins on TopMetal1.
 TopMetal2 is left to the chip. Metal5 straps cross every SRAM to reach its
-Metal4 supply pins. Sign-off feeds the grid at the crossings of our TopMetal1
+Metal4 supply pins. Sign-off feeds the grid at the crossings of the block's TopMetal1
 straps with an assumed chip TopMetal2 pitch, because feeding every strap along
-its length shows almost no drop. We assume chip TopMetal2 straps running
+its length shows almost no drop. The block assumes chip TopMetal2 straps running
 east-west every 200 um for each net, with VDD and VSS 100 um apart and the
 first VDD strap 50 um above the south edge. That gives 564 feed points on
 each net. The static drop limit is 2% of the supply on

@@ -15,7 +15,7 @@ Pass 3 left 35 pins over the 1.0 ns limit at the slow corner (worst 1.334 ns on
 64 fF. The post-route ECO had upsized the drivers of long nets, which cannot
 mend a net whose wire resistance sets its slew.
 
-We compared, on the final database of pass 3, the placement estimate and the
+On the final database of pass 3 the run compared the placement estimate and the
 global-route estimate with sign-off's own extraction at the slow corner, for
 the 4,369 signal nets whose pins span more than 300 um.
 

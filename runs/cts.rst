@@ -49,7 +49,7 @@ cells went in but the count read zero.
 Run 2: a buffer every 200 um
 ----------------------------
 
-We doubled ``CTS_BUF_DISTANCE`` to 200 um, the top of the range known to serve
+``CTS_BUF_DISTANCE`` was doubled to 200 um, the top of the range known to serve
 on this kit, which took the gated branches to 8 to 10 buffers. After repair
 the tree stage met setup and hold at both corners (+0.014 ns setup, +0.060 ns
 hold at fast). The 1,342 delay cells were not enough on their own: one
@@ -99,14 +99,14 @@ bands such a region spans several hundred microns of wire.
 Run 4: clusters of four
 -----------------------
 
-We halved ``CTS_CLUSTER_SIZE`` to 4, expecting the H-tree to stop one level
+``CTS_CLUSTER_SIZE`` was halved to 4, expecting the H-tree to stop one level
 lower. It does not. The stop criterion stays at eight sinks a region
 (``CTS-0032``), but the smaller clusters give the builder more sinks to split
 (498 in the fft branch, against 375), and the tree grew from 1,276 to 2,040
 buffers. Spread fell to 1.00 ns and skew to 1.15 ns, and insertion stayed at
 3.99 ns.
 
-Timing at global route got worse, for a cause in our own hook. The SRAM of
+Timing at global route got worse, for a cause in the project's own hook. The SRAM of
 ``u_bank_1_2`` was hung on a leaf net 467 um from its pin, and that wire puts
 the macro 0.25 ns after its slice. Its read misses setup and its inputs miss
 hold at fast::
@@ -137,7 +137,7 @@ for the same reason.
 Run 6: buffers on long clock nets, reverted
 -------------------------------------------
 
-We had ``repair_clock_nets -max_wire_length 400`` split those nets before the
+``repair_clock_nets -max_wire_length 400`` was set to split those nets before the
 SRAMs were hung, which put 75 buffers on 45 nets. Every split path gained a
 buffer that the balancer did not see, and insertion rose to 4.06 ns, skew to
 1.11 ns, and three macros missed their advance. The step was taken out again. Run 7 repeated run 5 from the same

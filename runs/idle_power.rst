@@ -3,13 +3,13 @@ Idle standard-cell power
 
 The target is that standard-cell power with upstream quiet and the register
 port alive stays at or below 15% of full load. The requirement names
-standard-cell power, so we compare like with like: idle standard-cell power
+standard-cell power, so the check compares like with like: idle standard-cell power
 over standard-cell power at full load, with the SRAMs out of both figures.
 Standard cells are every instance except the 16 SRAM macros, clock tree and
 clock gates included. Full load is the mean over whole symbol periods of the
 workload. Sign-off reports power for its own window of the workload but
-measures no idle power, so we measure both ourselves with ``make
-idle-power``.
+measures no idle power, so ``make idle-power`` measures both in the
+project's own script.
 
 Method
 ------
@@ -50,7 +50,7 @@ Trial on the global-route database
 
 The trial and the two runs after it took full load over the busiest window
 of the workload, 112.5 us long and one symbol period after the first
-sample. The final database did not exist yet. We ran on the database of the
+sample. The final database did not exist yet. The run used the database of the
 trial clock tree and global route (clock tree run 5, commit 1fd224b): netlist
 written by OpenROAD from ``5_1_grt.odb`` without physical-only cells (55,706
 instances, 16 of them SRAMs), and the global-route parasitics
@@ -96,7 +96,7 @@ Final database of routing pass 1
 
 The final netlist and extraction of routing pass 1 (flow of commit f0ac772,
 ``6_final.v`` and ``6_final.spef`` as written at 07:16) appeared during this
-work, and we ran the script on copies of them. Both runs passed the bench on
+work, and the script ran on copies of them. Both runs passed the bench on
 that netlist (56,055 instances). The extraction lists 2,134 antenna diodes
 that the netlist leaves out as physical-only cells. Their pins appear in the
 nets and as coupling nodes, which the SPEF reader reports as missing
@@ -144,7 +144,7 @@ standard-cell power and would put the ratio near 14%. The script now takes
 full load over three whole symbol periods from the first sample, with the
 same tool, corner, parasitics and bench as the idle figure.
 
-We ran ``make idle-power FLOW_VARIANT=tree POWER_WORK=build/helper_power`` on
+The run was ``make idle-power FLOW_VARIANT=tree POWER_WORK=build/helper_power`` on
 the final netlist and extraction of routing pass 3 (flow of commit 6bc9149,
 variant ``tree``, ``6_final.v`` and ``6_final.spef``). Sign-off pass 3b judged
 the same ``6_final.odb``. Both runs passed the bench, and the report ends::
@@ -175,7 +175,7 @@ idle figure is unchanged, since the idle run and its window are. The target
 is met with 5.4 points to spare, and idle standard-cell power could rise to
 8.48 mW before it misses. Against full-load power of the whole block with its
 SRAMs (78.0 mW) the ratio would be 6.9%, but the requirement names
-standard-cell power and we judge on 9.56%.
+standard-cell power and the check judges on 9.56%.
 
 Building the bench took 2,779 s on two threads. The full-load dump is
 1.6 GB, and the whole check ran in 50 minutes.
@@ -192,7 +192,7 @@ at random values. Nearly half of that run (1,268,947 ns) comes before the
 first sample: reset, the twiddle and table loading over the register port,
 and the two periods in which the pipeline fills.
 
-To compare, we ran the workload on the bench that the check had built, once
+To compare, the workload ran on the bench that the check had built, once
 with ``+dump_start_ps=0 +dump_end_ps=1268947000`` and once with
 ``+dump_start_ps=2018916280 +dump_end_ps=2768857000``. Both runs passed, and
 each dump was analysed by ``analyse()`` and ``power_figures()`` of the script,
@@ -210,14 +210,14 @@ Whole run, weighted by time   0 to 2,768,857  39.26       21.53   12.37   51.63
 Sign-off pass 3b              0 to 2,769,034  38.83       21.28   8.33    47.17
 ============================  ==============  ==========  ======  ======  ======
 
-Over the same span our standard-cell power is 1.1% above sign-off's, and the
+Over the same span the script's standard-cell power is 1.1% above sign-off's, and the
 sequential (11.53 against 11.54 mW) and clock groups agree closely. The
 difference between 9.56% and the ratio near 14% is the window: sign-off
 averages in the bring-up at 20.4 mW, which is not full load. The periods
 after the framer data draw the same power as the check's window (within
 0.2%), so the steady state holds from the first sample to the end of the
-run. SRAM power differs by 4.0 mW (12.37 against 8.33 mW). We did not trace
-that difference, and it does not enter the ratio.
+run. SRAM power differs by 4.0 mW (12.37 against 8.33 mW). That difference was
+not traced, and it does not enter the ratio.
 
 Failing input
 -------------
@@ -282,10 +282,10 @@ Not checked
 - Given a full-load dump instead of simulating, the script checks its span
   but not where in the workload it lies.
 - The script does not itself check that the gated clocks stop in the idle
-  window. We checked it once in the dump of the global-route trial.
+  window. That was checked once in the dump of the global-route trial.
 - The flops start at zero, not at random values as in sign-off's gate-level
   runs, and unknown values are not modelled.
-- The SRAM power of our whole-run figure is 4.0 mW above sign-off's, and the
+- The SRAM power of the script's whole-run figure is 4.0 mW above sign-off's, and the
   cause is open.
 - The figures rest on the typical corner only, and the SRAM power on the
   kit's typical Liberty of the macros, so they are estimates.

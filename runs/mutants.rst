@@ -5,8 +5,8 @@ Sign-off draws 30 mutants over the whole RTL and 20 more in control logic,
 and the testbench must catch 26 and 14 of them. On the frozen RTL (commit
 332a9fe) four survive: three of the 30 and one of the 20. The draw depends
 only on the RTL text, so sign-off pass 3 and every later run with the default
-seed give the same four. We read each of them against the RTL and found that
-none of them changes a port in a run that keeps to the interface note, so no
+seed give the same four. Each of them was read against the RTL, and none of
+them changes a port in a run that keeps to the interface note, so no
 test can catch them. They are argued below, and no bench change was made for
 them.
 
@@ -93,8 +93,8 @@ port's check that no request reaches an idle bank did not fire in any run.
 Port traces
 -----------
 
-To back the four arguments with more than the bench's pass, we made each
-change by hand in a copy of the RTL (the ``PHASE_DATA`` item also listing
+To back the four arguments with more than the bench's pass, each change was
+made by hand in a copy of the RTL (the ``PHASE_DATA`` item also listing
 code 3, ``en_q`` of ``u_tone_1`` tied to 1, the reset of ``split_valid``
 removed, and ``bank_read`` without its phase term). Each copy was built with
 the sign-off bench's Verilator options and a bound module that hashes
@@ -119,8 +119,8 @@ With the swap window check         27            19 of 20          5 min 44 s
 Both runs drew the same mutants and left the same four survivors. Two
 control mutants are replaced as proved equivalent in both. Mutant 104
 (``drain_go`` stuck at 1) was caught in the ``saturation`` run both times,
-first as a hang and then as a failure. That run did not change, and we did
-not look into the difference.
+first as a hang and then as a failure. That run did not change, and the
+difference was not looked into.
 
 Open:
 

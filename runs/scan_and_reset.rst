@@ -3,8 +3,8 @@ Scan shift and reset simulation
 
 The placed design holds 5,412 scan flops on nine chains, eight on ``clk`` and
 one on ``reg_clk`` (DMT transmitter specification, Test). Sign-off does not
-trace the chains, so we shift through them in simulation. We also check in a
-four-state simulation that the control outputs leave reset known. All runs
+trace the chains, so the project shifts through them in simulation. A
+four-state simulation also checks that the control outputs leave reset known. All runs
 used the sources of commit e5d08ad, from which the databases below were built.
 
 Scan shift
@@ -49,7 +49,7 @@ Cell models
 The cells are modelled from the functions of the typical Liberty by Yosys
 ``read_liberty``, which writes every flop with nonblocking assignments. It
 leaves out the clock gate, which comes from ``tb/models``. The SRAMs are the
-kit's functional models. We also ran the kit's own Verilog cells. Their
+kit's functional models. The kit's own Verilog cells were run too. Their
 flops drive Q through primitives with no delay, so behind the zero-delay
 buffers of a clock tree a flop can take its neighbour's new value on the same
 edge:

@@ -26,8 +26,8 @@ Placed instances (placement run 1)  55,964
 The planned estimate was about 30,000 placed instances. With two multipliers
 the design placed 55,964 instances in the first placement run, 8,355 of them tie cells that were later shared (run record "Placement of the full design"), of which the IFFT is about
 half (its unit synthesis gave 23,300 cells). A third multiplier would add
-about 5,000 more and move the count further from the estimate, so we keep
-``FFT_MULTIPLIERS`` at 2 and build no radix-4 engine. The locked cell bar
+about 5,000 more and move the count further from the estimate, so
+``FFT_MULTIPLIERS`` stays at 2 and build no radix-4 engine. The locked cell bar
 (60,000, with synthesis allowed 1.5 times that before buffers) is met.
 
 The count is well above the estimate. The main causes are the two 17 x 16
