@@ -71,8 +71,8 @@ The model carries the block's clock insertion as clock tree paths, scalar
 setup and hold on each clocked input, and clock to output on each clocked
 output. ``scan_en`` and ``test_mode`` are held at 0, so the scan ports have no
 arcs. Scan shift at the chip is timed on the netlist, parasitics and
-``dmt_tx_shift.sdc``. The figures of stepping A (closure pass 5, commit
-e7ccf9c) are:
+``dmt_tx_shift.sdc``. The figures of stepping A (release run, commit
+66bdea6, whose layout equals that of closure pass 5) are:
 
 =================  ==================  ==================  ============================
 Corner             clk insertion       reg_clk insertion   Clock to output at 1 fF
@@ -83,15 +83,26 @@ fast_1p32V_m40C    0.986 to 1.192 ns   0.168 to 0.191 ns   0.391 to 1.867 ns
 =================  ==================  ==================  ============================
 
 The views are timed with the standard-cell Liberty of the flow's platform
-(revision 0.1.3), which sign-off reads too. Read together in OpenSTA with
-that Liberty, the netlist, parasitics and ``dmt_tx_func.sdc`` of stepping A
-give the slack of sign-off pass 5 (setup +0.098 ns at slow, hold +0.195,
-+0.123 and +0.069 ns at slow, typical and fast). The kit also carries
-revision 0.1.4 of that Liberty, with other delay tables. With it the views
-of sign-off pass 3 gave setup 0.346 ns less at slow and hold 0.025 ns less at
-fast. That comparison was not repeated on pass 5.
-The block is signed off with revision 0.1.3 alone, so the chip must time it
-with that revision or examine its hold margin again.
+(revision 0.1.3), which sign-off reads too. The kit also carries revision
+0.1.4 of that Liberty, with other delay tables. ``make
+handoff-liberty-revision`` reads each stepping's netlist, parasitics and
+``dmt_tx_func.sdc`` in OpenSTA with each revision, one session a corner.
+On the views of the release run:
+
+=================  ===========================  ===========================
+Corner             Stepping A, 0.1.3 / 0.1.4    Stepping B, 0.1.3 / 0.1.4
+=================  ===========================  ===========================
+Setup, slow        +0.098 / +0.055 ns           +0.122 / +0.079 ns
+Hold, slow         +0.195 / +0.154 ns           +0.181 / +0.134 ns
+Hold, typical      +0.123 / +0.077 ns           +0.106 / +0.057 ns
+Hold, fast         +0.069 / +0.029 ns           +0.049 / +0.009 ns
+=================  ===========================  ===========================
+
+With 0.1.3 these equal sign-off's slack. Hold includes each stepping's own
+uncertainty (40 and 60 ps). Both steppings keep positive slack with 0.1.4,
+but stepping B has only 9 ps of hold at fast. The block is signed off with
+revision 0.1.3 alone, so a chip that times it with 0.1.4 must examine that
+margin again.
 
 Pins
 ----
@@ -188,8 +199,8 @@ with the block's straps give 564 feed points on each net. Sign-off fed the grid
 there, so a chip grid with fewer or wider spaced feed points needs a drop
 analysis of its own.
 
-The static drop limit is 2% of the supply on each rail. Sign-off pass 5
-(run record "Stepping A closure") measured 0.065% (0.78 mV) from those feed
+The static drop limit is 2% of the supply on each rail. Sign-off of the
+release run measured 0.065% (0.78 mV) in both steppings from those feed
 points, so the block uses about 3.3% of its limit.
 
 Scan and test
@@ -231,6 +242,10 @@ Hold uncertainty            40 ps                          60 ps
 Transition limit            1.0 ns                         0.75 ns
 Layout                      ``make final``                 ``make eco`` on A's database
 Views                       ``build/handoff/A``            ``build/handoff/B``
+Sign-off                    SIGNOFF PASS, ``dmt_tx``       SIGNOFF PASS, ``dmt_tx-b``
+Changes against A                                          13 cells moved, 81 added (1 hold
+                                                           cell), 35 resized, 363 nets
+                                                           routed again
 ==========================  =============================  ==================================
 
 Stepping B is an ECO on A's routed database that moves at most 5% of the
@@ -248,11 +263,8 @@ Open items
 
 - Signal pins are on Metal2 (north) and Metal3 (west and east), because
   signals stay on Metal1 to Metal5. Only the supply pins are on TopMetal1.
-- The block is timed with revision 0.1.3 of the standard-cell Liberty, and
-  the kit's revision 0.1.4 gave hold misses of up to 17 ps on pass 3's views
-  (Timing model).
-- Stepping B is not signed off: two data pins stay over its 0.75 ns
-  transition limit at slow (0.891 and 0.765 ns) and one at typical. Stepping
-  A is signed off.
+- The block is timed with revision 0.1.3 of the standard-cell Liberty. With
+  the kit's revision 0.1.4 slack stays positive but is 40 to 63 ps smaller,
+  and stepping B keeps 9 ps of hold at fast (Timing model).
 - SRAM contents, the twiddle table among them, do not survive a scan test
   and must be loaded again after it.

@@ -276,8 +276,8 @@ the fixed script: 8.60% (4.331 of 50.383 mW).
 The two pins left are inputs of repeaters that placement's repair put on
 long nets. Both rounds judged the ECO's own new buffers on estimates, as A's
 ECO does, and the routes came out slower. A step that puts a buffer at the
-middle of such a routed net, on the extraction, was not written, so B is not
-signed off.
+middle of such a routed net, on the extraction, was not written in that
+run, so B was not signed off there; the third attempt below adds it.
 
 Third attempt: a buffer on the routed wire
 ------------------------------------------
@@ -339,6 +339,33 @@ of B, under which nothing failed any more; slack passed in both modes with
 ``cells_moved`` 13, ``cells_resized`` 35, ``cells_added`` 81 (sign-off
 counts no antenna diode). The rows were removed, and the release run below
 builds and judges B from a fresh clone.
+
+The kit's extra DRC rules ran on that layout (``signoff run`` with
+``extra_rules = true``, ``--only drc -j 3``, 4,241 s): 0 markers.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of commit 66bdea6 built A and B from
+nothing (A to GDS 82 minutes, the ECO 44 minutes, both sign-offs with the
+own checks 50 minutes, eight threads). A's DEF equals that of pass 5 byte
+for byte, and B's DEF equals that of the run above; ``strmcmp`` finds each
+GDS equal to the earlier one. Results:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmt_tx: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   SIGNOFF PASS dmt_tx-b: 30 passed; not applicable: lock, rebuilt, levels, record
+   own check stepping_b.scan_shift, reset_xcheck, utilization, clock_tree, idle_power, supply_compare: PASS
+   slew/func/slow_1p08V_125C: 0 pins over; worst _108260_/A1 0.6465 ns (at most 0.75)
+   slew/func/typ_1p20V_25C: 0 pins over; worst place33911/A 0.4745 ns (at most 0.75)
+   cells_moved 13 (at most 3104); cells_added 81; cells_resized 35; nets_rerouted 363
+
+``make release`` then ran ``signoff run --release`` on both configurations
+in the same clone: SIGNOFF PASS for ``dmt_tx`` (30 passed) and ``dmt_tx-b``
+(31 passed, the record check among them). B's own clock tree check gave
+insertion 2.723 ns, skew and spread 0.365 ns, 4.44% of hold cells; idle
+power 8.60% (4.332 of 50.389 mW).
 
 Round 1's new routes made ``place31309/A`` worse (0.788 to 1.106 ns) before
 round 2 mended it, so the result rests on the second round. A third round

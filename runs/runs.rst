@@ -226,6 +226,33 @@ records named in the last column give the report lines.
      - 0 markers
      - 979,458
      - Stepping B: hold and transition ECO
+   * - stepping B ECO with routed-wire split, pass 5 clone, eco 66bdea6
+     - GDS, sign-off ``--only timing,frozen,goals``; extra DRC rules
+     - +0.122
+     - 0
+     - +0.181 / +0.049 (60 ps)
+     - n/a
+     - 0 markers
+     - 979,821
+     - Stepping B: hold and transition ECO
+   * - release run, fresh clone of 66bdea6, stepping A
+     - GDS, sign-off: SIGNOFF PASS; ``--release``: SIGNOFF PASS
+     - +0.098
+     - 0
+     - +0.195 / +0.069
+     - 0
+     - 0 markers
+     - 977,682
+     - Stepping B: hold and transition ECO
+   * - release run, fresh clone of 66bdea6, stepping B
+     - GDS, sign-off: SIGNOFF PASS; ``--release``: SIGNOFF PASS
+     - +0.122
+     - 0
+     - +0.181 / +0.049 (60 ps)
+     - n/a
+     - 0 markers
+     - 979,821
+     - Stepping B: hold and transition ECO
 
 The overflow column is the global route of the placed design, run as an
 estimate, except for the clock tree runs, whose global route is a stage of

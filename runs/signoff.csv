@@ -26,16 +26,16 @@ dmt_tx-b,bench_symbol_cycles,26496
 dmt_tx-b,bench_symbol_samples,8832
 dmt_tx-b,bench_workload_end_ns,2.76886e+06
 dmt_tx-b,bench_workload_start_ns,1.26895e+06
-dmt_tx-b,cell_area_um2,979469
+dmt_tx-b,cell_area_um2,979821
 dmt_tx-b,core_area_um2,8.45467e+06
 dmt_tx-b,die_area_um2,8.58376e+06
 dmt_tx-b,excepted_endpoints,1558
 dmt_tx-b,exceptions,16
-dmt_tx-b,hold_slack_ns,0.049607
+dmt_tx-b,hold_slack_ns,0.049438
 dmt_tx-b,max_delays_ns,9.435
 dmt_tx-b,period_ns,9.435
-dmt_tx-b,power_mw,42.7543
-dmt_tx-b,setup_slack_ns,0.113502
+dmt_tx-b,power_mw,42.7583
+dmt_tx-b,setup_slack_ns,0.122099
 dmt_tx-b,synth_cells,82976
 dmt_tx-b,timed_endpoints,25194
-dmt_tx-b,wire_length_um,5.38537e+06
+dmt_tx-b,wire_length_um,5.38538e+06

@@ -15,101 +15,101 @@ register, the integration note and the design review are in `doc/`.
 
 ![Routed layout of stepping A: SRAMs and signal routing on Metal2 to Metal5](runs/layout.png)
 
-**Stepping A is signed off.** `make signoff` from a fresh clone of commit
-e7ccf9c, with `build/` linked outside the checkout and no flow variant named,
-ended in **SIGNOFF PASS** for `dmt_tx` (29 checks pass; lock, frozen,
-rebuilt, levels and record not applicable: the clone had no lock folder
-beside it, and the lock check passes in the working checkout). The own checks
-of that run passed except idle power, whose script stopped in the power
-tool's VCD reader. After two fixes to the script (commits cb71930 and
-a5f49ec) it passed on the same database (8.60% of full load). Figures marked "pass 5" come from that run (run record "Stepping A
-closure").
-
-**Stepping B is not signed off.** Its sign-off ends in SIGNOFF OPEN (29
-checks pass): two data pins stay over its 0.75 ns transition limit, listed
-in `signoff/pending`. Its idle-power own check failed in its run as A's did,
-and passed when run again with the fixed script on B's final database
-(8.60%). The other own checks of B passed in the run.
+**Both steppings are signed off.** One `make signoff` in a fresh clone of
+commit 66bdea6 (the release run; `build/` linked outside the checkout, no
+flow variant named, eight threads) built stepping A to GDS and stepping B by
+its ECO, and ended in **SIGNOFF PASS** for `dmt_tx` (29 checks pass) and
+**SIGNOFF PASS** for `dmt_tx-b` (30 checks pass). Lock, rebuilt, levels and
+record were not applicable there (the clone had no lock folder beside it;
+the lock check passes in the working checkout), and A freezes nothing. Every
+own check passed in that run on both steppings. In the same clone `make release` then ran `signoff run --release` on
+both configurations: SIGNOFF PASS for `dmt_tx` (30 passed, the record check
+among them) and for `dmt_tx-b` (31 passed); a release of over 10,000 cells
+leaves the kit's extra DRC rules out, and those ran apart (below). Later
+commits change documents, run records and a hand-off comparison script only.
+Figures below come from the release run unless a row says otherwise.
 
 ## Targets and results
 
-| Target (slow corner 1.08 V, 125 C, 5% OCV) | Limit | Stepping A (pass 5) | Stepping B (ECO on pass 5) | Source |
+| Target (slow corner 1.08 V, 125 C, 5% OCV) | Limit | Stepping A | Stepping B | Source |
 |---|---|---|---|---|
-| Core clock | 105.984 MHz (9.435 ns) | setup WNS +0.098 ns (func), +1.997 ns (shift) | +0.114 ns (func), +2.006 ns (shift) | sign-off |
-| Hold uncertainty | A 40 ps, B 60 ps | +0.195 / +0.123 / +0.069 ns at slow / typical / fast | +0.181 / +0.106 / +0.050 ns with 60 ps | sign-off |
-| Hold endpoints under 20 ps | for stepping B | none at any corner (+0.049 ns at fast with 60 ps) | | `make eco-size` |
-| Max data transition | A 1.0 ns, B 0.75 ns | met; 6 pins over 0.75 ns at slow, 2 at typical, 0 at fast | **2 pins over 0.75 ns at slow (0.891 ns), 1 at typical (0.755 ns)** | sign-off; `make eco-size` |
+| Core clock | 105.984 MHz (9.435 ns) | setup WNS +0.098 ns (func), +1.997 ns (shift) | +0.122 ns (func), +1.999 ns (shift) | sign-off |
+| Hold | A 40 ps, B 60 ps of uncertainty | +0.195 / +0.123 / +0.069 ns at slow / typical / fast | +0.181 / +0.106 / +0.049 ns with 60 ps | sign-off |
+| Hold endpoints under 20 ps | sized for stepping B | none at any corner (+0.049 ns at fast with 60 ps) | | `make eco-size` on pass 5 |
+| Max data transition | A 1.0 ns, B 0.75 ns | met, worst 0.906 ns at slow | met, worst 0.647 ns at slow, 0.475 ns at typical | sign-off |
 | Capacitance | Liberty limits, SRAM outputs 64 fF | met | met | sign-off |
 | Clock slew | 150 ps at typical | met, worst 103.8 ps | met, worst 99.9 ps | sign-off |
-| Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | met, port registers within 0.147 ns of the mean arrival | met, within 0.149 ns | sign-off |
-| Clock insertion, skew | 3.0 ns; 0.6 ns (0.4 over registers, 0.2 macro advance) | 2.727 ns, 0.369 ns, every SRAM within 0.2 ns | same tree (frozen) | `make own-clock_tree` |
-| Hold buffers | <= 10% of cell area | 4.44% | 4.44%; the ECO added 1 hold cell (16.3 um2) | `make own-clock_tree`; ECO report |
-| Moved cells | B: <= 5% of A's 62,087 | | 14 moved; 91 added, 36 resized (limit 3,104) | sign-off goal `cells_moved` |
-| Idle power | <= 15% of full load | 8.60% (4.33 of 50.40 mW of standard-cell power, three whole symbol periods) | 8.60% (4.33 of 50.38 mW), run again after the script fix | `make own-idle_power` |
+| Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | met, port registers within 0.147 ns of the mean arrival | met, within 0.148 ns | sign-off |
+| Clock insertion, skew | 3.0 ns; 0.6 ns (0.4 over registers, 0.2 macro advance) | 2.727 ns, 0.369 ns, every SRAM within 0.2 ns | 2.723 ns, 0.365 ns (tree frozen) | own check `clock_tree` |
+| Hold buffers | <= 10% of cell area | 4.44% (2,668 cells, 43,437 um2) | 4.44%; the ECO added 1 hold cell (16.3 um2, 0.002%) | own check `clock_tree`; ECO report |
+| Moved cells | B: <= 5% of A's 62,087 | | 13 moved, 81 added, 35 resized (limit 3,104) | sign-off goal `cells_moved` |
+| Idle power | <= 15% of full load | 8.60% (4.333 of 50.395 mW of standard-cell power) | 8.60% (4.332 of 50.389 mW) | own check `idle_power` |
 | Power at full load | | 42.8 mW at typical (clock 16.1 mW, SRAMs 8.3 mW) | 42.8 mW (clock 16.1 mW) | sign-off |
 | Static IR drop | <= 2% per rail | 0.065% (0.78 mV), at assumed TopMetal2 crossings | 0.065% | sign-off |
-| Outline, utilization | die <= 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 53.01% at floorplan, 57.5% final | same outline (frozen) | sign-off goal; floorplan check |
-| DRC, LVS, antennas | clean | 0 DRC markers, also with the kit's extra rules, LVS clean, no antenna violation | 0 DRC markers, LVS clean, antennas clean | sign-off |
-| Instances | planned about 58,000, bar 116,000 | 62,087 placed cells | 62,180 placed cells | sign-off |
+| Outline, utilization | die <= 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 53.01% at floorplan, 57.5% final | same outline (frozen), 57.6% | sign-off goal; floorplan check |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | sign-off |
+| DRC, kit's extra rules | clean | 0 markers (pass 5 layout, equal to the release run's) | 0 markers (equal layout built in the clone of pass 5) | `signoff run --only drc` with extra rules |
+| Instances | planned about 58,000, bar 116,000 | 62,087 placed cells | 62,199 placed cells | sign-off |
 | Symbol period, samples, latency | 26,496 cycles, 8,832, <= 53,024 cycles | 26,496, 8,832, 53,002 | same RTL | bench workload |
 | Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | same RTL | sign-off |
 | RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | same RTL | sign-off |
 
-Stepping A figures come from sign-off pass 5 of `make signoff` in a fresh
-clone of commit e7ccf9c (run record "Stepping A closure"). Stepping B figures
-come from `make eco` and `make signoff-stepping-b` in that same clone after
-it was brought to commit a5f49ec, on A's database of pass 5, which was not
-rebuilt (run record "Stepping B: hold and transition ECO").
+The release run's layout of stepping A is the layout of closure pass 5: its
+DEF is byte for byte that of pass 5, and `strmcmp` finds the two GDS files
+equal (they differ only in the header's date). Stepping B's DEF likewise
+equals that of the ECO run in the clone of pass 5 (run record "Stepping B:
+hold and transition ECO", third attempt), on which the kit's extra DRC rules
+ran. Run records: "Stepping A closure" (`runs/closure.rst`) and "Stepping
+B: hold and transition ECO" (`runs/eco_b.rst`); table of runs in
+`runs/runs.rst`; recorded sign-off figures in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
 Closed:
 
-- Stepping A: every sign-off check, and the own checks (scan shift through
-  all nine chains, four-state reset, floorplan and utilization, clock tree
-  and hold-cell area, idle power).
-- Stepping B: every sign-off check but electrical, including frozen (ports,
-  logic, clock tree, pins, pin order, outline against A), the 60 ps hold
-  uncertainty entry and the moved-cell goal, and the own checks, with the
-  supply-wire comparison against A.
+- Stepping A and stepping B: every sign-off check, in one `make signoff`
+  from a fresh clone of the release commit, and the own checks on both (scan
+  shift through all nine chains, four-state reset, floorplan and
+  utilization, clock tree and hold-cell area, idle power; for B also the
+  supply-wire comparison against A, 117,261 shapes equal).
+- Stepping B's ECO: 13 moved cells of 3,104 allowed, 81 added, 35 resized,
+  one hold cell. Its last two transition misses were nets that the router
+  took around an SRAM row at two to three times their placed length; the
+  ECO now puts a buffer half way along such a routed wire.
+- DRC with the kit's extra rules on both final layouts: 0 markers (A: 2 h
+  30 min on two threads; B: 71 min on three).
 - Hand-off views of both steppings (`make handoff`: GDS, LEF, Liberty for
-  three corners, netlists with and without supply pins, SPEF, SDC), each read
-  back and held to the netlist's ports; the integration note.
-- Specification, interface note, design review (DR-1 to DR-30, DR-17 on from
-  a review of the clock tree as built), reference model; RTL frozen at commit
-  332a9fe and not changed since.
+  three corners each in a session of its own, netlists with and without
+  supply pins, SPEF, SDC), each read back and held to the netlist's ports;
+  the integration note. In the release clone both steppings'
+  views were built and passed their 29 read-back checks.
+- Specification, interface note, design review (DR-1 to DR-30), reference
+  model; RTL frozen at commit 332a9fe and not changed since.
 
 Open:
 
-- Stepping B is not signed off: two data pins stay over its 0.75 ns limit at
-  slow (0.891 ns at `wire37448/A`, 0.765 ns at `wire36269/A`) and one at
-  typical, listed in `signoff/pending`. Both are repeater inputs at the end
-  of long routed nets. The ECO's two rounds took the count from 6 to 2; its
-  resizer judges its own new buffers on estimates. A third round with a
-  buffer at the middle of such a routed net was not written.
-- `make signoff` as a whole, building and judging both steppings side by
-  side, was not run in one go. Stepping A ran it at commit e7ccf9c (before
-  stepping B joined the target), and stepping B was built and judged in the
-  same clone afterwards. The idle-power own check failed in that run on the
-  bench's VCD and passed on the same database after two fixes to its script
-  (commits cb71930 and a5f49ec), and the same holds for stepping B.
-- DRC with the kit's extra rules: run once on stepping A's pass 5 database
-  (0 markers, front, back and extra decks, 2 h 30 min on two threads), not
-  run on stepping B.
-- `signoff run --release` was not run on either configuration.
 - Idle power is measured with zero-delay simulation, so glitches are not
   counted. Buses over 63 bits (SRAM model internals) are left out of its
-  dump, and 99.7% of pins are annotated.
+  dump, and 99.66% of pins are annotated.
 - The four surviving mutants are argued as equivalent in the run record
   "Mutant survivors"; that is not proved formally.
 - The stepping-B sign-off holds the 0.75 ns limit through its SDC only,
   because the locked limit is 1.0 ns and an included value cannot be
   tightened.
 - The views and sign-off use revision 0.1.3 of the standard-cell Liberty,
-  as the flow's platform does; the kit's revision 0.1.4 was seen to give
-  less hold margin on pass 3's views.
+  as the flow's platform does. With the kit's revision 0.1.4
+  (`make handoff-liberty-revision`, on the release run's views) slack stays
+  positive but is 40 to 63 ps smaller: hold at fast +0.029 ns in A and
+  +0.009 ns in B with 60 ps. A chip that times the block with 0.1.4 has
+  little hold margin at B's fast corner.
 - The tree check reads the slow corner only; the register spread of
   stepping A is 0.369 ns of the plan's 0.4 ns.
+- In stepping B's ECO the resizer may still buffer a net on its estimate
+  before the routed-wire split reaches it (one net in round 2 of the
+  release run, which met the limit after routing); the stage does not hold
+  such nets back.
+- The extra DRC rules ran on layouts equal to the release run's, not on the
+  release run's own files, because they take over an hour.
 
 ## Layout of the repository
 
@@ -148,8 +148,12 @@ constraints that match nothing, illegal macros, unconnected supplies,
 floorplan and scan rules), and `signoff run --early` on the placed database.
 
 The full pass is `make signoff`: it builds stepping A to GDS (`make final`,
-about 75 minutes on eight threads) and stepping B by its ECO (`make eco`,
-about 45 minutes), runs sign-off on both with the project's own checks
-beside them, and fails on any miss that `signoff/pending` does not list.
-`make handoff` writes the hand-off views of both, and `make drc-extra` runs
-the kit's extra DRC rules once on each.
+82 minutes on eight threads in the release run) and stepping B by its ECO
+(`make eco`, 44 minutes), runs sign-off on both with the project's own
+checks beside them (50 minutes), and fails on any miss that
+`signoff/pending` does not list. `make release` then runs both
+configurations under the release bars (30 minutes on six threads each).
+`make handoff` writes the hand-off views of both (5 minutes on three
+threads), `make handoff-liberty-revision` times them with both revisions of
+the standard-cell Liberty, and `make drc-extra` runs the kit's extra DRC
+rules once on each.
