@@ -27,7 +27,7 @@ openroad_stage = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notd
 
 .PHONY: all synth floorplan place cts grt route final check-clock-tree-bad report layout-picture route-picture ci-flow early clean check-flow check-floorplan check-floorplan-bad FORCE \
         model-check cases-check bench mutants coverage verify ci scan-check reset-check signoff \
-        own-scan_shift own-reset_xcheck own-utilization own-clock_tree own-idle_power power-sources
+        own-scan_shift own-reset_xcheck own-utilization own-clock_tree own-idle_power clock-tree-corners power-sources
 .DEFAULT_GOAL := ci-flow
 
 all: ci-flow
@@ -329,6 +329,24 @@ own-clock_tree:
 
 own-idle_power:
 	$(MAKE) --no-print-directory idle-power
+
+# The tree check at typical and fast, one session a corner, on the hand-off SPEF of that corner
+# (make handoff first). The limits are the specification's slow-corner budgets, which the faster
+# corners must meet as well.
+CLOCK_CORNERS_VARIANT ?= $(FLOW_VARIANT)
+CLOCK_CORNERS_VIEWS ?= build/handoff/A
+clock-tree-corners:
+	for pair in typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	    FLOW_VARIANT=$(CLOCK_CORNERS_VARIANT) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(shell command -v openroad) \
+	    YOSYS_EXE=$(shell command -v yosys) run RUN_SCRIPT=scripts/clock_tree_check.tcl \
+	    CLOCK_SDC=constraints/dmt_tx.sdc CLOCK_CORNER=$$corner RUN_LOG_NAME_STEM=clock_tree_check_$$corner \
+	    CLOCK_DB=$(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(CLOCK_CORNERS_VARIANT)/6_final.odb \
+	    CLOCK_SPEF=$(CLOCK_CORNERS_VIEWS)/dmt_tx_$$name.spef \
+	    CLOCK_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/$(CLOCK_CORNERS_VARIANT)/6_final_clock_$$corner.rpt \
+	    || exit 1; \
+	done
 
 # Feed points of the static drop analysis, from the grid of the floorplan. The file is committed.
 power-sources: $(RESULTS)/2_floorplan.odb

@@ -187,8 +187,11 @@ Not checked
 
 - The correlation table was made once, on pass 3. It was not repeated on
   pass 4, whose nets are shorter.
-- The clock tree check reads the slow corner only. Sign-off's clock slew
-  check covers the typical corner.
+- The clock tree check in ``make signoff`` reads the slow corner only.
+  ``make clock-tree-corners`` reads typical and fast (after the release
+  run of commit 66bdea6: A insertion 1.814 / 1.285 ns, spread 0.270 /
+  0.217 ns; B 1.811 / 1.283 ns, 0.267 / 0.215 ns; all pass). Sign-off's
+  clock slew check covers the typical corner.
 - The rounding of the tap pads towards fewer pads was not run on its own:
   pass 4 is the first run with it.
 

@@ -278,8 +278,9 @@ closure (run record "Stepping A closure", section "Clock tree"), whose tree
 met every limit at global route (insertion 2.891 ns, skew 0.262 ns). What
 stays open here:
 
-- The tree check reads the late rising arrival at the slow corner only, with
-  no common-path credit, and judges each macro against the latest register of
+- The tree check reads the late rising arrival with no common-path credit
+  (at slow in ``make signoff``; ``make clock-tree-corners`` reads typical
+  and fast), and judges each macro against the latest register of
   its own slice. Paths between taps are left to sign-off timing.
 - The pads are buffers of 0.1 to 0.12 ns, so taps line up only to about half
   a pad, and the always-on taps carry 9 to 14 pads that toggle in idle.

@@ -12,20 +12,27 @@ foreach { name value } $limits {
   }
   set limit($name) $value
 }
-foreach name {CLOCK_DB CLOCK_SDC CLOCK_REPORT SLOW_LIB_FILES} {
+# The slow corner unless CLOCK_CORNER names another (typ or fast), whose Liberty files the flow's
+# configuration gives as TYP_LIB_FILES or FAST_LIB_FILES.
+set corner slow
+if { [info exists ::env(CLOCK_CORNER)] } {
+  set corner $::env(CLOCK_CORNER)
+}
+set corner_libs [string toupper $corner]_LIB_FILES
+foreach name [list CLOCK_DB CLOCK_SDC CLOCK_REPORT $corner_libs] {
   if { ![info exists ::env($name)] } {
     utl::error FLW 501 "$name is not set."
   }
 }
-foreach file [concat $::env(CLOCK_DB) $::env(CLOCK_SDC) $::env(SLOW_LIB_FILES)] {
+foreach file [concat $::env(CLOCK_DB) $::env(CLOCK_SDC) $::env($corner_libs)] {
   if { ![file readable $file] } {
     utl::error FLW 502 "$file cannot be read."
   }
 }
 
-# SLOW CORNER
-# One corner is loaded, so every arrival below is the slow corner's.
-foreach lib $::env(SLOW_LIB_FILES) {
+# ONE CORNER
+# One corner is loaded, so every arrival below is that corner's.
+foreach lib $::env($corner_libs) {
   read_liberty $lib
 }
 read_db $::env(CLOCK_DB)
@@ -60,7 +67,7 @@ proc check { figure value limit } {
     incr failures
   }
 }
-puts $report "[file tail $::env(CLOCK_DB)], slow corner, parasitics from $parasitics"
+puts $report "[file tail $::env(CLOCK_DB)], $corner corner, parasitics from $parasitics"
 
 # ARRIVALS BY CLOCK
 set macro_sinks 0

@@ -83,6 +83,11 @@ Closed:
   supply pins, SPEF, SDC), each read back and held to the netlist's ports;
   the integration note. In the release clone both steppings'
   views were built and passed their 29 read-back checks.
+- Clock tree at typical and fast as well (`make clock-tree-corners`, one
+  session a corner on the hand-off SPEF, after the release run): insertion
+  1.814 / 1.285 ns, spread 0.270 / 0.217 ns, SRAM advance at most 0.085 ns
+  in A; 1.811 / 1.283 ns, 0.267 / 0.215 ns in B; all within the
+  slow-corner budgets.
 - Specification, interface note, design review (DR-1 to DR-30), reference
   model; RTL frozen at commit 332a9fe and not changed since.
 
@@ -102,8 +107,9 @@ Open:
   positive but is 40 to 63 ps smaller: hold at fast +0.029 ns in A and
   +0.009 ns in B with 60 ps. A chip that times the block with 0.1.4 has
   little hold margin at B's fast corner.
-- The tree check reads the slow corner only; the register spread of
-  stepping A is 0.369 ns of the plan's 0.4 ns.
+- The register spread of stepping A is 0.369 ns of the plan's 0.4 ns at
+  slow. The tree check reads the late rising arrival with no common-path
+  credit.
 - In stepping B's ECO the resizer may still buffer a net on its estimate
   before the routed-wire split reaches it (one net in round 2 of the
   release run, which met the limit after routing); the stage does not hold
