@@ -21,9 +21,16 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # POWER
-# Full-load power from the workload run. The feed points are in signoff/dmt_tx.power.toml.
+# Full-load power from the workload run: the three whole symbol periods after the first sample,
+# the full-load window of the idle-power check (scripts/idle_power.py). The window opens at the
+# FIGURE workload_start_ns that the run prints (1,268,947 ns) and closes three symbol periods
+# later, 3 x 26,496 cycles x 9.435 ns = 749,969.28 ns on. The bench prints no FIGURE at that
+# point, so the end stands as a time; the bench and its cases are fixed, and the start prints the
+# same time on RTL and on every netlist. The feed points are in signoff/dmt_tx.power.toml.
 [power]
 mode = "func"
+from_ns = "workload_start_ns"
+to_ns = 2018916.28
 
 # DECKS
 # The extra rules run for an hour or more on this die, and a release of over 10,000 cells leaves
