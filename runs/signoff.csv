@@ -14,7 +14,7 @@ dmt_tx,exceptions,16
 dmt_tx,hold_slack_ns,0.069454
 dmt_tx,max_delays_ns,9.435
 dmt_tx,period_ns,9.435
-dmt_tx,power_mw,42.7623
+dmt_tx,power_mw,71.5858
 dmt_tx,setup_slack_ns,0.097789
 dmt_tx,synth_cells,82976
 dmt_tx,timed_endpoints,25194
@@ -34,7 +34,7 @@ dmt_tx-b,exceptions,16
 dmt_tx-b,hold_slack_ns,0.049438
 dmt_tx-b,max_delays_ns,9.435
 dmt_tx-b,period_ns,9.435
-dmt_tx-b,power_mw,42.7583
+dmt_tx-b,power_mw,71.581
 dmt_tx-b,setup_slack_ns,0.122099
 dmt_tx-b,synth_cells,82976
 dmt_tx-b,timed_endpoints,25194

@@ -27,3 +27,28 @@ idle-power-bad:
 	! python3 scripts/idle_power.py $(POWER_WORK)/missing.v $(POWER_SPEF) --work $(POWER_WORK)/missing \
 	  > $(POWER_WORK)/missing.log 2>&1
 	grep -q "^FAIL: .*missing.v not found" $(POWER_WORK)/missing.log
+
+# POWER BREAKDOWN
+# Standard-cell power by group and part at full load (run record "Stepping C: power recovery"), on
+# a variant's final netlist and extraction and the full-load dump of its idle-power check, which
+# must have run (own-idle_power or own-b-idle_power). It rebuilds nothing.
+BREAKDOWN_VARIANT ?= $(FLOW_VARIANT)
+BREAKDOWN_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(BREAKDOWN_VARIANT)
+BREAKDOWN_VCD ?= build/power_$(BREAKDOWN_VARIANT)/check/workload.vcd
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(BREAKDOWN_RESULTS)/6_final.v $(BREAKDOWN_RESULTS)/6_final.spef \
+	  $(BREAKDOWN_VCD) --out build/power_breakdown/$(BREAKDOWN_VARIANT) --label "$(BREAKDOWN_VARIANT), full load"
+
+# A dump that is not there must stop it, and so must a netlist that is not a netlist.
+power-breakdown-bad:
+	@mkdir -p build/power_breakdown/bad
+	! python3 scripts/power_breakdown.py $(BREAKDOWN_RESULTS)/6_final.v $(BREAKDOWN_RESULTS)/6_final.spef \
+	  build/power_breakdown/bad/missing.vcd --out build/power_breakdown/bad/missing > build/power_breakdown/bad/missing.log 2>&1
+	grep -q "^FAIL: .*missing.vcd not found" build/power_breakdown/bad/missing.log
+	echo "module dmt_tx; endmodule" > build/power_breakdown/bad/empty.v
+	! python3 scripts/power_breakdown.py build/power_breakdown/bad/empty.v $(BREAKDOWN_RESULTS)/6_final.spef \
+	  $(BREAKDOWN_VCD) --out build/power_breakdown/bad/empty > build/power_breakdown/bad/empty.log 2>&1
+	grep -q "^FAIL: " build/power_breakdown/bad/empty.log
