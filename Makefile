@@ -120,8 +120,9 @@ place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 include flow/cts.mk
+include flow/stepping_c.mk
 
-$(STAMPS)/4_cts.sha: $(STAMPS)/3_place.sha flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl constraints/dmt_tx.sdc FORCE
+$(STAMPS)/4_cts.sha: $(STAMPS)/3_place.sha flow/cts.mk flow/cts_prepare.tcl $(CTS_REPAIR_TCL) constraints/dmt_tx.sdc FORCE
 	$(content_hash)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.sha | $(RESULTS)/3_place.odb
@@ -135,12 +136,12 @@ cts: $(RESULTS)/4_cts.odb
 # parasitics for the tree check.
 include flow/route.mk
 
-$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_cts.sha flow/route.mk flow/sram_antenna.tcl flow/grt_pads.tcl flow/grt_repair.tcl flow/grt_report.tcl FORCE
+$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_cts.sha flow/route.mk flow/sram_antenna.tcl $(GRT_PADS_TCL) flow/grt_repair.tcl flow/grt_report.tcl FORCE
 	$(content_hash)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha | $(RESULTS)/4_cts.odb
 	$(ORFS) $(ROUTE_SETTINGS) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 do-5_1_grt
-	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=flow/grt_pads.tcl RUN_LOG_NAME_STEM=5_1_grt_pads
+	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(GRT_PADS_TCL) RUN_LOG_NAME_STEM=5_1_grt_pads
 	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 	$(ORFS) run RUN_SCRIPT=flow/grt_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report
 
@@ -163,13 +164,13 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_route.sha | $(RESULTS)/5_1_grt.odb
 
 # The last setup and hold misses are repaired on the routes' own parasitics, and the touched nets
 # routed again. ORFS's finishing steps read the result as 5_route.
-$(STAMPS)/5_4_eco.sha: $(STAMPS)/5_route.sha flow/route_extract.tcl flow/route_eco.tcl FORCE
+$(STAMPS)/5_4_eco.sha: $(STAMPS)/5_route.sha flow/route_extract.tcl $(ROUTE_ECO_TCL) FORCE
 	$(content_hash)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/5_4_eco.sha | $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
 	  EXTRACT_DB=5_3_fillcell.odb EXTRACT_STEM=5_4_eco_before
-	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(ROUTE_ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
 	  EXTRACT_DB=5_4_eco.odb EXTRACT_STEM=5_4_eco_after
 	cp $(RESULTS)/5_4_eco.odb $@
@@ -393,7 +394,7 @@ endef
 
 # The two targets below judge what is built and build nothing, so that the two can run at once
 # without both walking the stamps of the flow.
-.PHONY: signoff-stepping-a signoff-stepping-b
+.PHONY: signoff-stepping-a signoff-stepping-b signoff-stepping-c-judge stepping-c build-steppings
 
 signoff-stepping-a:
 	$(call signoff_revision,signoff/dmt_tx.toml,$(FLOW_VARIANT),own-,$(OWN_WORK)/a,$(OWN_CHECKS),,$(SIGNOFF_ARGS))
@@ -405,17 +406,47 @@ SIGNOFF_WAIT_B ?=
 signoff-stepping-b:
 	$(call signoff_revision,signoff/dmt_tx_b.toml,$(VARIANT_B),own-b-,$(OWN_WORK)/b,$(OWN_CHECKS_B),stepping_b.,$(SIGNOFF_ARGS),$(SIGNOFF_WAIT_B))
 
-# Stepping B's ECO needs stepping A's final database, so both are built first, and then both are
-# judged at once.
-signoff: $(RESULTS)/6_final.gds $(RESULTS_B)/6_final.gds
+# Stepping C's judgement: make calls it with C's layout variant, so that B's own-check targets
+# judge C's ECO results ($(VARIANT_C)_b) against C's layout. Its sign-off run waits for B's.
+SIGNOFF_WAIT_C ?=
+
+signoff-stepping-c-judge:
+	$(call signoff_revision,signoff/dmt_tx_c.toml,$(VARIANT_B),own-b-,$(OWN_WORK)/c,$(OWN_CHECKS_B),stepping_c.,$(SIGNOFF_ARGS),$(SIGNOFF_WAIT_C))
+
+# STEPPING C BUILD
+# Stepping C's layout and its ECO, at a thread count of its own, so that it repeats exactly while
+# stepping A builds beside it at NUM_CORES.
+NUM_CORES_C ?= 6
+
+stepping-c:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(VARIANT_C) NUM_CORES=$(NUM_CORES_C) eco
+
+# Stepping A and stepping C build side by side, each at its own fixed thread count (8 and 6 of the
+# 15 cores), and stepping B's ECO follows A's final database. Each build logs to its own file.
+build-steppings:
 	@mkdir -p $(OWN_WORK)
 	@status=0; \
-	rm -f $(OWN_WORK)/a/signoff.status; \
+	$(MAKE) --no-print-directory $(RESULTS)/6_final.gds > $(OWN_WORK)/build_a.log 2>&1 & a=$$!; \
+	$(MAKE) --no-print-directory stepping-c > $(OWN_WORK)/build_c.log 2>&1 & c=$$!; \
+	wait $$a || status=1; \
+	if [ $$status = 0 ]; then $(MAKE) --no-print-directory $(RESULTS_B)/6_final.gds > $(OWN_WORK)/build_b.log 2>&1 || status=1; fi; \
+	wait $$c || status=1; \
+	tail -n 3 $(OWN_WORK)/build_a.log $(OWN_WORK)/build_b.log $(OWN_WORK)/build_c.log; \
+	exit $$status
+
+# Stepping B's ECO needs stepping A's final database, and stepping C builds beside A, so all three
+# are built first, and then all three are judged at once.
+signoff: build-steppings
+	@mkdir -p $(OWN_WORK)
+	@status=0; \
+	rm -f $(OWN_WORK)/a/signoff.status $(OWN_WORK)/b/signoff.status; \
 	$(MAKE) --no-print-directory signoff-stepping-a > $(OWN_WORK)/stepping_a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory signoff-stepping-b SIGNOFF_WAIT_B=$(OWN_WORK)/a/signoff.status \
 	  > $(OWN_WORK)/stepping_b.log 2>&1 & b=$$!; \
-	wait $$a || status=1; wait $$b || status=1; \
-	cat $(OWN_WORK)/stepping_a.log $(OWN_WORK)/stepping_b.log; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(VARIANT_C) signoff-stepping-c-judge \
+	  SIGNOFF_WAIT_C=$(OWN_WORK)/b/signoff.status > $(OWN_WORK)/stepping_c.log 2>&1 & c=$$!; \
+	wait $$a || status=1; wait $$b || status=1; wait $$c || status=1; \
+	cat $(OWN_WORK)/stepping_a.log $(OWN_WORK)/stepping_b.log $(OWN_WORK)/stepping_c.log; \
 	exit $$status
 
 # RELEASE

@@ -10,7 +10,10 @@ and the interface note. DR-17 to DR-30 came from a reading of the clock tree
 as built, before it was frozen for stepping B. That reading had only the
 requirements and the specification's section "Clocks and gating", and worked
 four cases: idle gating coverage, insertion to the farthest SRAM, hold at the
-SRAM inputs and scan shift with every gate open.
+SRAM inputs and scan shift with every gate open. DR-31 to DR-39 came from a
+reading of stepping C's clock tree with the same two documents and the same
+four cases, worked on the database of trial 2 at global route (run record
+"Stepping C: power recovery"), with stepping B's 60 ps of hold uncertainty.
 
 The "Covered by" column names the test, check or run that must show the
 finding fixed. A name in ``tb`` is a run of the top-level testbench
@@ -287,3 +290,81 @@ the README lists it as open.
      - minor
      - Accepted. The enable has about 7 ns of the period.
      - Sign-off setup at slow on the gate enable pins.
+   * - DR-31
+     - With every tree buffer an sg13g2_buf_8, the latest register is clocked
+       at 3.110 ns at slow with the 5% derate, over the 3.0 ns limit, and the
+       skew over all sinks is 0.616 ns. Five levels below the tap take
+       1.156 ns.
+     - serious
+     - The tree builder keeps sg13g2_buf_16 for its roots and levels, and
+       only the leaves are made sg13g2_buf_8 where their slew allows
+       (``flow/stepping_c.mk``, trial 6).
+     - Tree check on stepping C's final database.
+   * - DR-32
+     - Two SRAM clock buffers hang one level above their slice's leaves, and
+       ``u_bank_1_1`` and ``u_bank_2_1`` lead their slices by 0.578 and
+       0.443 ns.
+     - serious
+     - A macro's own buffer sits beside the leaf where the leaf's parent has
+       room, else a chain of two sg13g2_buf_4 comes from the level above, and
+       the post-route ECO makes a macro's own buffers one size smaller where
+       it leads its slice by more than 0.15 ns.
+     - Tree check (macro advance) on stepping C's final database.
+   * - DR-33
+     - The ``u_bank_1_*`` slices use all three ``buffer 1`` taps, and the
+       north tap alone spans 2.740 to 3.110 ns, so SRAMs at leaf depth still
+       lead by 0.214 to 0.298 ns.
+     - moderate
+     - Levels stay sg13g2_buf_16, which held the taps' balance in stepping A,
+       and the post-route ECO makes the latest leaves one size larger.
+     - Tree check on stepping C's final database.
+   * - DR-34
+     - With leaves of eight, 534 of 852 leaves are full and 40 span more than
+       300 um. One leaf spans 1,305 um and clocks the latest register through
+       0.133 ns of wire at 0.365 ns of slew. The specification's leaf rules
+       (six registers, 100 um, split above 300 um) no longer describe the
+       tree.
+     - moderate
+     - A leaf whose slew exceeds 0.1 ns as sg13g2_buf_8 stays sg13g2_buf_16.
+       The clocking section of the specification describes stepping A's tree,
+       and stepping C's differences are in the integration note.
+     - Sign-off clock slew, tree check.
+   * - DR-35
+     - The south hub ``clk_trunk_south`` drives an empty net and toggles in
+       idle, because every gate and tap reaches the trunk as short through the
+       north hub. Stepping A's trunk script builds it that way.
+     - minor
+     - Stepping C removes every trunk buffer that drives nothing. A and B keep
+       their frozen trunk.
+     - Stepping C's tree log, power breakdown.
+   * - DR-36
+     - The three always-on taps sit behind 27 sg13g2_buf_4 pads, which toggle
+       in idle.
+     - minor
+     - Accepted. The pads are a quarter of the sg13g2_buf_16 pads of A and B,
+       and the idle-power check counts them.
+     - Own check ``idle_power`` on stepping C.
+   * - DR-37
+     - SRAM input hold at fast with 60 ps is +0.049 ns at
+       ``u_tone_1.u_ram.u_macro/A_DIN[50]``. Its write-data registers hang on
+       ``clk_front_middle`` and its SRAM on ``clk_front_south``, so the SRAM
+       clock lags by 0.137 ns over one delay cell. 134 of 1,342 timed inputs
+       have less than 0.1 ns.
+     - moderate
+     - Hold repair after routing and stepping C's ECO keep a margin of 0.08 ns
+       at three corners, derived from the difference between the two
+       Liberty revisions.
+     - Sign-off hold at fast, ``make handoff-liberty-revision`` on C's views.
+   * - DR-38
+     - In shift, the worst hop between branches of different gates has
+       +0.053 ns of hold at fast with 60 ps, and 97 of 744 such hops have less
+       than 0.1 ns.
+     - moderate
+     - Repair and the ECO time hold in shift mode as well.
+     - Sign-off hold in shift mode at fast.
+   * - DR-39
+     - The specification budgets 84 enable delay cells, but the 12 ``B_WEN``
+       pins of the buffer banks are tied high and need none.
+     - minor
+     - Accepted. The delay-cell step skips tied pins.
+     - None (count only).

@@ -199,9 +199,27 @@ with the block's straps give 564 feed points on each net. Sign-off fed the grid
 there, so a chip grid with fewer or wider spaced feed points needs a drop
 analysis of its own.
 
-The static drop limit is 2% of the supply on each rail. Sign-off of the
-release run measured 0.065% (0.78 mV) in both steppings from those feed
-points, so the block uses about 3.3% of its limit.
+Power at full load is sign-off's figure over three whole symbol periods
+after the first sample of the workload, at the typical corner with the
+release run's extraction (sign-off of the release databases at commit
+488ff65):
+
+==================  ==============  ==============
+Group (mW)          Stepping A      Stepping B
+==================  ==============  ==============
+Clock               22.641          22.636
+Sequential          16.508          16.500
+Combinational       10.930          10.938
+Standard cells      50.079          50.074
+SRAMs               21.507          21.507
+Block               71.586          71.581
+==================  ==============  ==============
+
+The static drop limit is 2% of the supply on each rail. At that power,
+sign-off measured 0.101% (1.207 mV) in both steppings from those feed
+points, so the block uses about 5% of its limit. The figure of 0.065% given
+before release 1.1 was taken at the power averaged over the whole workload
+run, bring-up included, and was below full load.
 
 Scan and test
 -------------
@@ -257,6 +275,33 @@ steppings, and ``make handoff`` fails if B's pins differ from
 ``doc/pin_order.txt``. The timing models and parasitics differ where the ECO
 changed cells and wires. The SDC files differ in the two settings above,
 and their reference pins can change with the ECO.
+
+Stepping C
+----------
+
+Stepping C is a full-layer revision for power of the same RTL, macros,
+ports, pin order, outline and power grid, with stepping B's two settings
+(60 ps of hold uncertainty, 0.75 ns of transition). Against B it differs in
+the clock tree and in every cell and wire that the layout flow places after
+it:
+
+- The tree builder's leaves take up to eight registers, and each leaf is an
+  sg13g2_buf_8 unless its slew calls for an sg13g2_buf_16. Roots and levels
+  stay sg13g2_buf_16, as do the trunk, hubs, legs and taps.
+- The pads that line the taps up are sg13g2_buf_4.
+- An SRAM whose leaf has no room gets a clock buffer of its own (one
+  sg13g2_buf_4 beside the leaf, or two in series from the level above).
+- The south hub and the trunk buffer ahead of it, which drove nothing in A
+  and B, are left out.
+- The layout is stepping A's flow with this tree (flow variant ``base_c``),
+  and stepping B's ECO, with a hold margin of 0.08 ns in place of 0.06 ns,
+  takes it to B's settings (variant ``base_c_b``).
+
+The block's face is B's: ``make handoff`` holds C's pins to
+``doc/pin_order.txt`` and its ports to the netlist, as for A and B. The
+views are written to ``build/handoff/C`` by the same rules, with
+``constraints/stepping_b.sdc`` after each mode's SDC. The timing model's
+clock insertion, the hold cells and the parasitics differ from B's.
 
 Open items
 ----------

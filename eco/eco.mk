@@ -41,7 +41,7 @@ eco-size:
 # is derived in the run record "Stepping B: hold and transition ECO".
 ECO_SETTINGS = \
   CORNERS='slow typ fast' \
-  HOLD_SLACK_MARGIN=0.06 \
+  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
   FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8' \
   SKIP_REPORT_METRICS=1
 
@@ -51,7 +51,8 @@ eco_round = $(ORFS_B) $(ECO_SETTINGS) run RUN_SCRIPT=eco/stepping_b.tcl RUN_LOG_
             ECO_INPUT=$(1) ECO_OUTPUT=$(2)
 
 $(STAMPS_B)/6_eco.sha: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/1_2_yosys.v \
-                       eco/eco.mk eco/extract.tcl eco/stepping_b.tcl eco/split_nets.tcl constraints/stepping_b.sdc FORCE
+                       eco/eco.mk eco/extract.tcl eco/stepping_b.tcl eco/split_nets.tcl constraints/stepping_b.sdc \
+                       $(STEPPING_SETTINGS) FORCE
 	$(content_hash)
 
 $(RESULTS_B)/6_final.gds: $(STAMPS_B)/6_eco.sha

@@ -1,15 +1,19 @@
 .PHONY: handoff handoff-check-bad pin-order pin-order-check
 
 # REVISIONS
-# A is the layout of FLOW_VARIANT. B is the stepping-B ECO's variant, which joins once its GDS
-# exists. Stepping B reads its own settings after each mode's SDC.
+# A is the layout of FLOW_VARIANT. B is the stepping-B ECO's variant, and C stepping C's final
+# variant (flow/stepping_c.mk); each joins once its GDS exists. Steppings B and C read B's settings
+# after each mode's SDC.
 HANDOFF = build/handoff
 HANDOFF_WORK = build/helper_handoff
 HANDOFF_VARIANT_A = $(FLOW_VARIANT)
 HANDOFF_VARIANT_B = $(FLOW_VARIANT)_b
+HANDOFF_VARIANT_C = $(VARIANT_C)_b
 HANDOFF_STEPPING_A =
 HANDOFF_STEPPING_B = constraints/stepping_b.sdc
-HANDOFF_REVISIONS = A $(if $(wildcard $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(HANDOFF_VARIANT_B)/6_final.gds),B)
+HANDOFF_STEPPING_C = constraints/stepping_b.sdc
+HANDOFF_REVISIONS = A $(if $(wildcard $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(HANDOFF_VARIANT_B)/6_final.gds),B) \
+  $(if $(wildcard $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(HANDOFF_VARIANT_C)/6_final.gds),C)
 
 # Each session runs on one thread, so make -j3 stays within three.
 HANDOFF_THREADS = 1
@@ -100,7 +104,7 @@ $(HANDOFF)/$(1)/MANIFEST: $(HANDOFF_WORK)/$(1)/check.log
 	  $(HANDOFF_WORK)/$(1)/sdc_*.log $(HANDOFF_WORK)/$(1)/check.time
 endef
 
-$(foreach revision,A B,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,A B C,$(eval $(call handoff_revision,$(revision))))
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/MANIFEST)
 

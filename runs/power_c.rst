@@ -142,3 +142,94 @@ Not chosen:
   switching load and its coupling share was not separated.
 - Downsizing with positive slack after routing: the repair buffers' own
   internal power is 1.5 mW in all; left for a later trial.
+
+Trials at global route
+----------------------
+
+Each trial starts from stepping A's placement (the release run's
+``3_place.odb``, copied into the trial's flow variant) and runs the clock
+tree and global route of ``flow/stepping_c.mk`` with six threads. Power is
+judged at global route with ``make power-estimate``: the trial's netlist
+from ``5_1_grt.odb``, the routes' slow-corner parasitics, and the full-load
+dump of stepping B's release netlist. Nets that a trial shares with B take
+B's activity; its own clock nets take OpenSTA's clock activity, which leaves
+the gates' enables out (they are open at full load). The estimate ranks
+trials and is not a sign-off figure: the same estimate of stepping A's
+global route in the release run gives 53.82 mW of standard-cell power,
+against 50.39 mW on the final extraction. Tree figures are the project's
+tree check at the slow corner on the same parasitics (limits: insertion
+3.0 ns, register spread 0.4 ns, macro advance 0.2 ns).
+
+======================================  ============  ========  =========  ======  ========================
+Trial                                   Estimate mW   Clock mW  Insertion  Spread  Macro advance over 0.2
+======================================  ============  ========  =========  ======  ========================
+A, release run (reference)              53.82         24.53     2.890      0.263   none (0.104 at most)
+1: buf_4 leaves of 8, buf_8 levels      not run       --        (3.195)    --      --
+2: buf_8 everywhere, leaves of 8        43.02 (-20%)  14.10     3.110      0.370   12 pins, up to 0.578
+3: as 2, leaves of 7, heavy to buf_16   44.80 (-17%)  15.82     3.116      0.460   6 pins, up to 0.401
+4: A's tree, buf_8 where slew <= 0.10   46.44 (-14%)  17.14     3.073      0.449   6 pins, up to 0.270
+5: A's tree, buf_8 where slew <= 0.13   45.94 (-15%)  16.87     3.158      0.435   4 pins, up to 0.270
+6: buf_16 levels, buf_8 leaves of 8     44.80 (-17%)  15.76     2.953      0.354   2 pins, 0.213
+7: buf_16 levels, buf_8 leaves of 6     47.09 (-13%)  18.03     2.835      0.248   none
+======================================  ============  ========  =========  ======  ========================
+
+- Trial 1 (sg13g2_buf_4 leaves of eight registers, sg13g2_buf_8 levels and
+  roots, pads of sg13g2_buf_4 taken at 0.1 ns) was stopped in global-route
+  repair. Leaves drove up to 0.14 pF in 0.36 ns at a slew of 0.23 ns, the
+  pads took 0.137 to 0.152 ns each, a third more than assumed, and the taps'
+  target on the routes was 3.195 ns, over the 3.0 ns limit.
+- Trial 2 (sg13g2_buf_8 as the tree builder's only cell, leaves of eight):
+  13 of 16 SRAMs found no leaf with room. Those whose leaf's parent was full
+  too hung on one buffer a level up, about one stage ahead of their slice:
+  u_bank_1_1 led by 0.578 ns. Insertion is 0.22 ns over A's on the same
+  parasitics, in the smaller cells' stages below the taps (five levels at
+  0.15 to 0.19 ns each, against about 0.13 ns with sg13g2_buf_16).
+- Trial 3 (leaves of seven, so that more leaves keep room; every tree
+  buffer with an output slew over 0.12 ns at placement made sg13g2_buf_16,
+  64 of them; the level-up SRAM buffer a chain of two): power rose by
+  1.8 mW against trial 2, and the spread widened to 0.46 ns, because
+  upsizing some branches of a tap and not others unbalanced the tap.
+- Trials 4 and 5 (the tree builder's sg13g2_buf_16 tree, as in A, then each
+  buffer made sg13g2_buf_8 unless its slew exceeded 0.10 or 0.13 ns) keep
+  A's topology but not its balance: the resized branches of a tap no longer
+  match, and the spread came to 0.45 and 0.44 ns, for less saving.
+
+Every trial's spread and insertion grew in global-route repair, which
+routes every net again after the pads are set (trial 4: pads set for
+3.029 ns, 3.073 ns after repair). In stepping A the spread also grew from
+global route (0.263 ns) to the final extraction (0.369 ns).
+
+Trial 2 was then routed in detail (its own variant, six threads). On the
+routes' extraction before the post-route ECO, the tree check read an
+insertion of 3.262 ns and a register spread of 0.773 ns, against 3.110 and
+0.370 ns at global route; stepping A's went the other way, from 2.890 and
+0.263 ns at global route to 2.727 and 0.369 ns final. Leaves of eight that
+span up to 1,305 um (the review's DR-34) carry the worst of it. A first
+clock balance in the post-route ECO, which made every leaf more than 0.3 ns
+ahead of the latest register one size smaller, took 773 of 820 leaves down
+a size and narrowed the spread to 0.680 ns only; that step was dropped, and
+the run was stopped before its detailed route.
+
+Trees of sg13g2_buf_8 throughout were therefore given up. Trials 6 and 7
+keep the tree builder's sg13g2_buf_16 roots and levels, which hold the
+taps' balance, and make only the leaves sg13g2_buf_8 where their slew at
+placement stays under 0.1 ns (825 of 856 leaves in trial 6, 1,049 of 1,065
+in trial 7). Both also drop the south hub and the trunk buffer ahead of it,
+which drove nothing (DR-35). At the tree stage their taps' target was
+2.742 and 2.713 ns, against 2.739 ns in A. Trial 6, with leaves of eight,
+saves 17% on the estimate and passes every tree figure at global route but
+one macro advance (``u_bank_1_1``, 0.213 ns), which the post-route ECO's
+SRAM step addresses. Trial 7, with leaves of six, keeps A's spread but
+saves 13% only, short of the 15% target. Trial 6 is the tree of record
+(``flow/stepping_c.mk``) and trial 7 the fallback, both routed in detail.
+
+The earlier choice, before detailed routing, was trial 2's tree, which saves the most and has the narrowest spread.
+Two changes follow from the trials. The SRAMs' own clock buffers are
+sg13g2_buf_4, one beside the leaf where the leaf's parent has room, else a
+chain of two from the level above, so that a macro stays at its slice's
+depth. And the leaves are sized on the routes' extraction in the post-route
+ECO (``flow/stepping_c/route_eco.tcl``, "Clock balance on the routes"): the
+latest leaves one size larger, leaves more than 0.3 ns ahead of the latest
+register one size smaller, and an SRAM's own buffers one size smaller where
+it leads its slice by more than 0.15 ns, each step timed again on the
+extraction.

@@ -52,3 +52,24 @@ power-breakdown-bad:
 	! python3 scripts/power_breakdown.py build/power_breakdown/bad/empty.v $(BREAKDOWN_RESULTS)/6_final.spef \
 	  $(BREAKDOWN_VCD) --out build/power_breakdown/bad/empty > build/power_breakdown/bad/empty.log 2>&1
 	grep -q "^FAIL: " build/power_breakdown/bad/empty.log
+
+# POWER ESTIMATE BEFORE DETAILED ROUTING
+# A trial's standard-cell power at global route, on the routes' slow-corner parasitics, the
+# netlist of 5_1_grt.odb and the full-load dump of stepping B's release netlist (ESTIMATE_VCD). The
+# nets that the trial shares with B take B's activity and the rest (the trial's own clock nets
+# among them) OpenSTA's defaults, so the figure ranks trials and is no sign-off figure; stepping
+# A's global route, estimated the same way, is the reference.
+ESTIMATE_VARIANT ?= $(FLOW_VARIANT)
+ESTIMATE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(ESTIMATE_VARIANT)
+ESTIMATE_VCD ?= build/power_$(FLOW_VARIANT)_b/check/workload.vcd
+
+.PHONY: power-estimate
+
+power-estimate:
+	@mkdir -p build/power_estimate/$(ESTIMATE_VARIANT)
+	NETLIST_DB=$(ESTIMATE_RESULTS)/5_1_grt.odb NETLIST_OUT=build/power_estimate/$(ESTIMATE_VARIANT)/5_1_grt.v \
+	  openroad -exit -no_init -threads 1 scripts/grt_netlist.tcl > build/power_estimate/$(ESTIMATE_VARIANT)/netlist.log 2>&1 \
+	  || { tail -5 build/power_estimate/$(ESTIMATE_VARIANT)/netlist.log; exit 1; }
+	python3 scripts/power_breakdown.py build/power_estimate/$(ESTIMATE_VARIANT)/5_1_grt.v \
+	  $(ESTIMATE_RESULTS)/5_1_grt_slow.spef $(ESTIMATE_VCD) --out build/power_estimate/$(ESTIMATE_VARIANT)/breakdown \
+	  --label "$(ESTIMATE_VARIANT) at global route, estimate"

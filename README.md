@@ -25,9 +25,33 @@ the lock check passes in the working checkout), and A freezes nothing. Every
 own check passed in that run on both steppings. In the same clone `make release` then ran `signoff run --release` on
 both configurations: SIGNOFF PASS for `dmt_tx` (30 passed, the record check
 among them) and for `dmt_tx-b` (31 passed); a release of over 10,000 cells
-leaves the kit's extra DRC rules out, and those ran apart (below). Later
-commits change documents, run records and a hand-off comparison script only.
-Figures below come from the release run unless a row says otherwise.
+leaves the kit's extra DRC rules out, and those ran apart (below). Figures
+below come from the release run unless a row names another run.
+
+Runs of record and the commits that made them:
+
+- Release run: `make signoff` and `make release` in a fresh clone of
+  66bdea6 (every figure without another source).
+- Clock tree at typical and fast: `make clock-tree-corners` on the release
+  run's databases and views, at commit 69cafe6.
+- Full-load power and IR drop: `signoff run --record` of both
+  configurations on the release run's databases, without rebuilding, at
+  commit 488ff65 (both SIGNOFF PASS: dmt_tx 29 passed, dmt_tx-b 30 passed;
+  lock, rebuilt, levels and record not applicable there). Until 488ff65 the
+  power check averaged the whole workload run, bring-up included, and the
+  table gave 42.8 mW and an IR drop of 0.065% as full load.
+
+Later commits that touch what `make signoff` runs, none of them in the
+release run: 69cafe6 (`scripts/clock_tree_check.tcl` takes the corner's
+Liberty when `CLOCK_CORNER` is set, which `make signoff` does not set, and
+the Makefile gains `clock-tree-corners`); 488ff65 (the `[power]` window of
+both configurations); and the stepping C work after it (the Makefile's
+`signoff` target, `eco/eco.mk`, `flow/stepping_c.mk`). The review of
+release 1.0 reports one `make signoff` from a fresh clone of 69cafe6, with
+`build/` outside the checkout and the lock beside it, that took 156 minutes
+on eight threads and gave SIGNOFF PASS for `dmt_tx` (30 passed, the lock
+among them) and `dmt_tx-b` (31 passed), every own check passing and
+`runs/signoff.csv` written back unchanged; that run is not repeated here.
 
 ## Targets and results
 
@@ -44,8 +68,8 @@ Figures below come from the release run unless a row says otherwise.
 | Hold buffers | <= 10% of cell area | 4.44% (2,668 cells, 43,437 um2) | 4.44%; the ECO added 1 hold cell (16.3 um2, 0.002%) | own check `clock_tree`; ECO report |
 | Moved cells | B: <= 5% of A's 62,087 | | 13 moved, 81 added, 35 resized (limit 3,104) | sign-off goal `cells_moved` |
 | Idle power | <= 15% of full load | 8.60% (4.333 of 50.395 mW of standard-cell power) | 8.60% (4.332 of 50.389 mW) | own check `idle_power` |
-| Power at full load | | 42.8 mW at typical (clock 16.1 mW, SRAMs 8.3 mW) | 42.8 mW (clock 16.1 mW) | sign-off |
-| Static IR drop | <= 2% per rail | 0.065% (0.78 mV), at assumed TopMetal2 crossings | 0.065% | sign-off |
+| Power at full load (three symbol periods after the first sample, typical) | | 71.586 mW: standard cells 50.079 (clock 22.641, sequential 16.508, combinational 10.930), SRAMs 21.507 | 71.581 mW: standard cells 50.074 (clock 22.636, sequential 16.500, combinational 10.938), SRAMs 21.507 | sign-off on the release databases, commit 488ff65 |
+| Static IR drop, at full load | <= 2% per rail | 0.101% (1.207 mV), at assumed TopMetal2 crossings | 0.101% (1.207 mV) | sign-off on the release databases, commit 488ff65 |
 | Outline, utilization | die <= 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 53.01% at floorplan, 57.5% final | same outline (frozen), 57.6% | sign-off goal; floorplan check |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | sign-off |
 | DRC, kit's extra rules | clean | 0 markers (pass 5 layout, equal to the release run's) | 0 markers (equal layout built in the clone of pass 5) | `signoff run --only drc` with extra rules |
@@ -93,6 +117,9 @@ Closed:
 
 Open:
 
+- Stepping C (release 1.1, power recovery, `signoff/dmt_tx_c.toml`) is not
+  signed off. Its tree and trials are in the run record "Stepping C: power
+  recovery"; its layout and sign-off are in progress.
 - Idle power is measured with zero-delay simulation, so glitches are not
   counted. Buses over 63 bits (SRAM model internals) are left out of its
   dump, and 99.66% of pins are annotated.
