@@ -34,6 +34,9 @@ CTS_SETTINGS = \
   HOLD_SLACK_MARGIN=0.06
 CTS_REPAIR_TCL = flow/stepping_c/cts_repair.tcl flow/stepping_c.mk
 GRT_PADS_TCL = flow/stepping_c/grt_pads.tcl
+
+# The post-route ECO lines the taps up again with pads on the routes' extraction, where the
+# register spread of trial 6 came to 0.551 ns against 0.354 ns on global routes.
 ROUTE_ECO_TCL = flow/stepping_c/route_eco.tcl
 STEPPING_SETTINGS = flow/stepping_c.mk
 

@@ -233,3 +233,51 @@ latest leaves one size larger, leaves more than 0.3 ns ahead of the latest
 register one size smaller, and an SRAM's own buffers one size smaller where
 it leads its slice by more than 0.15 ns, each step timed again on the
 extraction.
+
+Routes of trials 6 and 7
+------------------------
+
+Both were routed in detail (six threads each). The tree check on the
+routes' extraction before the post-route ECO, slow corner:
+
+===================  =========  =======  ==============================
+Trial                Insertion  Spread   Worst macro advance
+===================  =========  =======  ==============================
+A, final (release)   2.727      0.369    0.085 (0.104 at global route)
+6, leaves of eight   2.912      0.551    0.334 (``u_bank_1_1``)
+7, leaves of six     2.758      0.417    under 0.15
+===================  =========  =======  ==============================
+
+In trial 6, 16 registers on two long sg13g2_buf_16 leaves of the
+``buffer 1`` north tap (slew 0.14 to 0.20 ns) came last at 2.85 to
+2.91 ns, and the whole ``buffer 0`` north tap came first (2.360 to
+2.469 ns), while most registers lay between 2.55 and 2.75 ns. The spread
+was thus between taps, which the pads had lined up by their latest
+register only. Making the latest leaves one size larger did not help: in
+trial 7 four such leaves moved the latest register 4 ps later, because
+their parents then drove more.
+
+The post-route ECO therefore lines the taps up again on the extraction: a
+tap whose earliest register leads the latest of all by more than 0.37 ns
+gets sg13g2_buf_4 pads (0.151 ns each, measured on the pads already there)
+as long as its own latest register stays 10 ps short of the latest of all.
+On trial 6 (the tree of record, flow variant ``base_c``)::
+
+    Clock balance: before, latest register 2.912 ns, spread 0.551 ns over 820 leaves.
+    u_bank_1_1.u_ram.u_macro leads its slice by 0.334 ns.
+    Clock balance: 3 SRAM clock buffers one size smaller.
+    Tap clk_buffer_0_north: registers 2.360 to 2.469 ns, 2 pads added.
+    Tap clk_buffer_2_south: registers 2.389 to 2.585 ns, 2 pads added.
+    Tap clk_fft_middle: registers 2.514 to 2.694 ns, 1 pads added.
+    Tap clk_always_north: registers 2.420 to 2.446 ns, 1 pads added.
+    Clock balance: 6 pads on the extraction (0.151 ns a stage), latest 2.911 ns, spread 0.353 ns.
+
+The SRAM step of the same ECO first made an early macro's own clock
+buffers one size smaller, which moved ``u_bank_1_1`` by 1 ps: its lead of
+0.334 ns comes from two long leaves of its own slice, 0.15 ns later than the
+rest, not from its buffers. Stages of sg13g2_buf_4 after its own buffer (two
+for ``u_bank_1_1``, one for ``u_bank_1_2``) were tried next, but the setup
+repair that follows stopped on the new nets to the macros' clock pins
+(GRT-0703), in two runs, the second with the new cells legalized and
+globally routed first. The ECO of record leaves the SRAMs as the tree stage
+set them, so ``u_bank_1_1`` keeps its lead (see below).

@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS OF THE ROUTES
 # Written by flow/route_extract.tcl in a session of its own, because the extractor reorders the
@@ -40,32 +41,21 @@ global_route -start_incremental
 
 # CLOCK BALANCE ON THE ROUTES
 # Smaller leaves and the SRAMs' own buffers are judged on placement estimates, and the routes
-# can leave a leaf late or a macro early. Here, on the extraction at the slow corner, leaves and
-# SRAM buffers are sized within sg13g2_buf_2, buf_4, buf_8 and buf_16:
-# - a leaf whose latest register is within 0.04 ns of the latest of all is made one size larger,
-#   which lowers the insertion delay;
-# - an SRAM whose clock pin leads the latest register of its slice by more than 0.15 ns has its
-#   own clock buffers made one size smaller.
-# Making the early leaves smaller as well was tried on trial 2's routes: with a spread of 0.77 ns
-# it took 773 of 820 leaves down a size and narrowed the spread by 0.02 ns only.
+# can leave a tap early. Here, on the extraction at the slow corner, early taps get pads (below).
+# Stages after an early SRAM's own clock buffer were tried as well: the setup repair below then
+# stopped on the new nets to the macro's clock pins (GRT-0703), with or without legalizing and
+# routing them first.
+# Leaf sizing did not serve: on trial 2's routes, making every leaf more than 0.3 ns ahead of the
+# latest register one size smaller took 773 of 820 leaves down a size and narrowed the spread by
+# 0.02 ns only, and on trial 7's routes making the four latest leaves larger made the spread
+# wider by 4 ps, because their parents then drove more.
 # Every step is timed again on the extraction: the estimate is made again and the routes'
 # parasitics read over it, since the resizer re-estimates the nets of a changed cell.
-set ::ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 proc retime {} {
   estimate_parasitics -placement
   foreach corner { slow fast } {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
   }
-}
-proc resize { name step } {
-  set inst [get_cells $name]
-  set index [lsearch $::ladder [get_property $inst ref_name]]
-  set next [expr { $index + $step }]
-  if { $index < 0 || $next < 0 || $next >= [llength $::ladder] } {
-    return 0
-  }
-  replace_cell $inst [lindex $::ladder $next]
-  return 1
 }
 # Leaf buffers of clk: name -> {earliest latest} of their register clock pins.
 proc leaves {} {
@@ -78,7 +68,7 @@ proc leaves {} {
     }
     set inst [get_cells -of_objects $driver]
     set name [get_full_name $inst]
-    if { [string match clock_sram* $name] || [get_property $inst ref_name] ni $::ladder } {
+    if { [string match clock_sram* $name] || ![string match sg13g2_buf_* [get_property $inst ref_name]] } {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -108,44 +98,120 @@ proc spread_of { table } {
 set table [leaves]
 utl::report [format "Clock balance: before, latest register %.3f ns, spread %.3f ns over %d leaves." \
   [latest_of $table] [spread_of $table] [dict size $table]]
-set latest [latest_of $table]
-set larger 0
-dict for {name range} $table {
-  if { [lindex $range 1] > $latest - 0.04 } {
-    incr larger [resize $name 1]
+
+# Pads ahead of the early taps, set on the extraction: a tap whose earliest register is more than
+# the spread goal (0.37 ns) ahead of the latest register of all gets as many sg13g2_buf_4 pads as
+# bring its earliest register up to the goal, but no more than keep its latest register 10 ps
+# short of the latest of all. A pad stage is taken as measured on the tap pads already there.
+set taps {}
+foreach inst [$block getInsts] {
+  if { [regexp {^clk_(front|fft|ext|buffer_[0-9]|always)_(north|middle|south)$} [$inst getName]] } {
+    lappend taps [$inst getName]
   }
 }
-retime
-set table [leaves]
-utl::report [format "Clock balance: %d latest leaves one size larger, latest %.3f ns, spread %.3f ns." \
-  $larger [latest_of $table] [spread_of $table]]
-set slowed 0
-foreach macro [get_cells *.u_ram.u_macro] {
-  set name [get_full_name $macro]
-  set prefix [string range $name 0 [string first ".u_ram." $name]]
-  set clock_pin [lindex [get_pins -of_objects $macro -filter "name =~ *_CLK && name !~ *BIST*"] 0]
-  set arrival [get_property $clock_pin arrival_max_rise]
-  set slice_latest 0.0
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if { [string first $prefix [get_full_name $pin]] == 0 } {
-      set slice_latest [expr { max($slice_latest, [get_property $pin arrival_max_rise]) }]
+proc tap_of { iterm taps } {
+  while { 1 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [$inst getName] in $taps } {
+      return [$inst getName]
+    }
+    set iterm ""
+    foreach candidate [$inst getITerms] {
+      if { [$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK} } {
+        set iterm $candidate
+      }
+    }
+    if { $iterm == "" || [$iterm getNet] == "NULL" } {
+      return ""
     }
   }
-  if { $slice_latest - $arrival <= 0.15 } {
+}
+proc tap_ranges { taps } {
+  set ranges [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if { [string match *u_macro* [get_full_name $pin]] } {
+      continue
+    }
+    set tap [tap_of [sta::sta_to_db_pin $pin] $taps]
+    if { $tap == "" } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { [dict exists $ranges $tap] } {
+      lassign [dict get $ranges $tap] early late
+      dict set ranges $tap [list [expr { min($early, $arrival) }] [expr { max($late, $arrival) }]]
+    } else {
+      dict set ranges $tap [list $arrival $arrival]
+    }
+  }
+  return $ranges
+}
+set stage_sum 0.0
+set stage_count 0
+foreach tap $taps {
+  set input [[[$block findInst $tap] findITerm A] getNet]
+  set count 0
+  set first ""
+  while { [$input getFirstOutput] != "NULL" \
+            && [string match clk_pad* [[[$input getFirstOutput] getInst] getName]] } {
+    set first [[$input getFirstOutput] getInst]
+    set input [[$first findITerm A] getNet]
+    incr count
+  }
+  if { $count > 0 } {
+    set stage_sum [expr { $stage_sum + [get_property [get_pins $tap/A] arrival_max_rise] \
+                          - [get_property [get_pins [$first getName]/A] arrival_max_rise] }]
+    incr stage_count $count
+  }
+}
+set pad_delay [expr { $stage_count > 0 ? $stage_sum / $stage_count : 0.157 }]
+set ranges [tap_ranges $taps]
+set latest 0.0
+dict for {tap range} $ranges {
+  set latest [expr { max($latest, [lindex $range 1]) }]
+}
+set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+set pads_added 0
+dict for {tap range} $ranges {
+  lassign $range early late
+  set wanted [expr { int(ceil(($latest - 0.37 - $early) / $pad_delay)) }]
+  set room [expr { int(floor(($latest - 0.01 - $late) / $pad_delay)) }]
+  set count [expr { min($wanted, $room) }]
+  if { $count <= 0 } {
     continue
   }
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
-  while { [string match clock_sram* [get_full_name $driver]] } {
-    incr slowed [resize [get_full_name $driver] -1]
-    set input [get_pins -of_objects $driver -filter "lib_pin_name == A"]
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+  set tap_inst [$block findInst $tap]
+  lassign [$tap_inst getLocation] x y
+  set input [$tap_inst findITerm A]
+  for { set index 0 } { $index < $count } { incr index } {
+    set pad [odb::dbInst_create $block $pad_master "clk_pad_eco_${tap}_$index"]
+    $pad setLocation $x [expr { $y - (20 * ($index + 1)) * $dbu }]
+    $pad setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clk_pad_eco_${tap}_${index}_net"]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect [$input getNet]
+    [$pad findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    incr pads_added
   }
-  utl::report [format "%s leads its slice by %.3f ns." $name [expr { $slice_latest - $arrival }]]
+  utl::report [format "Tap %s: registers %.3f to %.3f ns, %d pads added." $tap $early $late $count]
 }
-if { $slowed > 0 } {
-  retime
-}
-utl::report "Clock balance: $slowed SRAM clock buffers one size smaller."
+global_connect
+retime
+set table [leaves]
+utl::report [format "Clock balance: %d pads on the extraction (%.3f ns a stage), latest %.3f ns, spread %.3f ns." \
+  $pads_added $pad_delay [latest_of $table] [spread_of $table]]
+
+# The new pads are placed legally and routed globally here, so that the resizer below finds a
+# global route on every net of the paths that it repairs.
+detailed_placement
+global_route -end_incremental
+global_route -start_incremental
 
 # LONG ROUTED NETS
 # The resizer judges slew on its own placement estimate, not on the routes, and routed nets of
