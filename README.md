@@ -7,9 +7,11 @@ them with the 16-state four-dimensional trellis code, maps them onto up to
 four-bank SRAM buffers plus a split stage), adds the 640-sample cyclic
 extension with a raised-cosine overlap of up to 255 samples, and sends one
 16-bit sample every third cycle, 8,832 samples a symbol. It is one flat block
-with 16 SRAM macros and about 62,000 placed instances. Two steppings are
-built: stepping A on the base figures, and stepping B, an ECO on A's routed
-database for 60 ps of hold uncertainty and a 0.75 ns transition limit. The
+with 16 SRAM macros and about 62,000 placed instances. Three steppings are
+built: stepping A on the base figures; stepping B, an ECO on A's routed
+database for 60 ps of hold uncertainty and a 0.75 ns transition limit; and
+stepping C, a full-layer revision with B's settings and a clock tree built
+for power (release 1.1, not yet signed off). The
 DMT transmitter specification, the interface note with every port and
 register, the integration note and the design review are in `doc/`.
 
@@ -118,8 +120,21 @@ Closed:
 Open:
 
 - Stepping C (release 1.1, power recovery, `signoff/dmt_tx_c.toml`) is not
-  signed off. Its tree and trials are in the run record "Stepping C: power
-  recovery"; its layout and sign-off are in progress.
+  signed off. Its layout of record (flow variant `base_c`, commit 92447ec,
+  six and eight threads) meets the tree targets on its own extraction at
+  slow (insertion 2.826 ns, register spread 0.336 ns, skew 0.336 ns,
+  hold cells 4.71%) except the macro advance of `u_bank_1_1`, 0.313 ns
+  against 0.2 ns: two long leaves of its own slice are 0.15 ns later than
+  the rest, and the attempt to delay the macro's clock in the post-route
+  ECO stopped the setup repair (run record "Stepping C: power recovery").
+  Its stepping-B ECO, sign-off and power at full load were still running
+  when this was written; the power estimate at global route is 44.80 mW of
+  standard cells against 53.82 mW for A on the same estimate (-17%).
+- No `make signoff` from a fresh clone has built and judged all three
+  steppings. The Makefile builds A and C side by side and judges A, B and
+  C; A's and B's scripts, settings and thread counts are the release run's,
+  but their final DEFs have not been compared with the release run's after
+  the stepping C changes.
 - Idle power is measured with zero-delay simulation, so glitches are not
   counted. Buses over 63 bits (SRAM model internals) are left out of its
   dump, and 99.66% of pins are annotated.
