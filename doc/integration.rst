@@ -202,22 +202,23 @@ analysis of its own.
 Power at full load is sign-off's figure over three whole symbol periods
 after the first sample of the workload, at the typical corner with the
 release run's extraction (sign-off of the release databases at commit
-488ff65):
+488ff65; stepping C's layout of commit 92447ec):
 
-==================  ==============  ==============
-Group (mW)          Stepping A      Stepping B
-==================  ==============  ==============
-Clock               22.641          22.636
-Sequential          16.508          16.500
-Combinational       10.930          10.938
-Standard cells      50.079          50.074
-SRAMs               21.507          21.507
-Block               71.586          71.581
-==================  ==============  ==============
+==================  ==============  ==============  ==============
+Group (mW)          Stepping A      Stepping B      Stepping C
+==================  ==============  ==============  ==============
+Clock               22.641          22.636          13.904
+Sequential          16.508          16.500          16.450
+Combinational       10.930          10.938          10.931
+Standard cells      50.079          50.074          41.285
+SRAMs               21.507          21.507          21.507
+Block               71.586          71.581          62.792
+==================  ==============  ==============  ==============
 
 The static drop limit is 2% of the supply on each rail. At that power,
-sign-off measured 0.101% (1.207 mV) in both steppings from those feed
-points, so the block uses about 5% of its limit. The figure of 0.065% given
+sign-off measured 0.101% (1.207 mV) in steppings A and B and 0.094%
+(1.133 mV) in stepping C from those feed points, so the block uses about 5%
+of its limit. The figure of 0.065% given
 before release 1.1 was taken at the power averaged over the whole workload
 run, bring-up included, and was below full load.
 
@@ -297,6 +298,21 @@ it:
   and stepping B's ECO, with a hold margin of 0.08 ns in place of 0.06 ns,
   takes it to B's settings (variant ``base_c_b``).
 
+Stepping C's timing against B's, from sign-off and the views' Liberty
+comparison:
+
+==========================  ==========================  ==========================
+Item                        Stepping B                  Stepping C
+==========================  ==========================  ==========================
+Setup, slow                 +0.122 ns                   +0.152 ns
+Hold, slow / typ / fast     +0.181 / +0.106 / +0.049    +0.181 / +0.099 / +0.052
+Same with Liberty 0.1.4     +0.134 / +0.057 / +0.009    +0.153 / +0.079 / +0.030
+clk insertion, slow         2.723 ns                    2.828 ns
+Register spread, slow       0.365 ns                    0.333 ns
+Largest macro advance       under 0.2 ns                0.313 ns (``u_bank_1_1``)
+Clock slew, worst           99.9 ps                     147.4 ps (limit 150 ps)
+==========================  ==========================  ==========================
+
 The block's face is B's: ``make handoff`` holds C's pins to
 ``doc/pin_order.txt`` and its ports to the netlist, as for A and B. The
 views are written to ``build/handoff/C`` by the same rules, with
@@ -313,3 +329,7 @@ Open items
   and stepping B keeps 9 ps of hold at fast (Timing model).
 - SRAM contents, the twiddle table among them, do not survive a scan test
   and must be loaded again after it.
+- Stepping C clocks ``u_bank_1_1``'s SRAM 0.313 ns ahead of the latest
+  register of its slice at slow, over the 0.2 ns macro advance. Sign-off
+  timing passes on it, but stepping C is not signed off until that is
+  mended.

@@ -281,3 +281,78 @@ repair that follows stopped on the new nets to the macros' clock pins
 (GRT-0703), in two runs, the second with the new cells legalized and
 globally routed first. The ECO of record leaves the SRAMs as the tree stage
 set them, so ``u_bank_1_1`` keeps its lead (see below).
+
+Stepping C of record
+--------------------
+
+Layout ``base_c`` (trial 6) with the post-route ECO's pads, then stepping
+B's ECO with a 0.08 ns hold margin (``base_c_b``): 136 cells added (21 hold
+cells, 342.9 um2), 49 resized and 18 moved against the layout. Sign-off
+(``signoff run signoff/dmt_tx_c.toml --record``, eight threads): **SIGNOFF
+PASS dmt_tx-c**, 31 passed.
+
+====================================  ================  ================
+Figure (sign-off, full load, typical)  Stepping B        Stepping C
+====================================  ================  ================
+Standard cells, mW                    50.074            41.285 (-17.6%)
+Clock group, mW                       22.636            13.904 (-38.6%)
+Sequential, mW                        16.500            16.450
+Combinational, mW                     10.938            10.931
+SRAMs, mW                             21.507            21.507
+Block, mW                             71.581            62.792
+Static IR drop                        0.101%            0.094%
+Setup WNS, slow (func / shift)        +0.122 / +1.999   +0.152 / +1.952
+Hold WNS with 60 ps, slow/typ/fast    +0.181 / +0.106   +0.181 / +0.099
+                                      / +0.049          / +0.052
+Worst data transition, slow           0.647 ns          0.652 ns
+Clock slew, worst                     99.9 ps           147.4 ps
+====================================  ================  ================
+
+Against the targets of the issue: standard-cell power 17.6% under B's on
+sign-off's figure, and the goal of 42.56 mW (85% of B) is met. Hold with the
+kit's Liberty 0.1.4 on C's hand-off views is +0.153 / +0.079 / +0.030 ns at
+slow / typical / fast with 60 ps (``make handoff-liberty-revision``), against
++0.009 ns at fast for B. The margin of 0.08 ns in C's ECO was derived from
+B's figures (sign-off 11 ps under the ECO's margin, 0.1.4 another 40 ps
+under 0.1.3); C came out 28 ps under its margin at fast and 22 ps lower
+again with 0.1.4.
+
+Tree check on the final database (slow on the flow's extraction, typical
+and fast on the hand-off SPEF of each corner):
+
+===================  ======  =======  =======
+Figure               slow    typical  fast
+===================  ======  =======  =======
+Insertion, clk       2.828   1.900    1.319
+Register spread      0.333   0.278    0.219
+u_bank_1_1 advance   0.313   0.260    0.200
+===================  ======  =======  =======
+
+Every other SRAM is within 0.2 ns, and hold cells are 4.73% of
+standard-cell area. The advance of ``u_bank_1_1`` is over its 0.2 ns at
+slow and typical, and at fast it reads 0.200 ns, which the check also
+fails. It stays open in ``signoff/pending`` (own check ``clock_tree``). The
+fix that remains is at the tree stage: splitting the two long leaves of
+``u_bank_1_1``'s slice, whose parent had no room for a copy, with a copy
+fed from the level above. It was not run.
+
+Not run on stepping C: the kit's extra DRC rules, a ``make signoff`` from a
+fresh clone, and a comparison of A's and B's final DEFs with the release
+run's after the stepping C changes.
+
+Candidates for a later RTL job
+------------------------------
+
+The registers draw 16.4 mW and the SRAMs 21.5 mW at full load, and only the
+RTL can lower either. Estimates from the breakdown of B:
+
+- Bank slices: 1,419 registers draw 6.0 mW, almost all of it clock-pin
+  internal power. The buffer clock gates open for a whole symbol period
+  whenever a bank is in use; a gate for each slice's write-data and address
+  registers, opened only in the cycles that load them, would remove the
+  part of that power spent in cycles without a load. The dump gives each
+  register's load rate, which bounds the saving; it was not measured.
+- SRAM accesses: the 16 SRAMs draw 21.5 mW at full load, set by how often
+  each is enabled. Whether any enabled cycle reads data that no unit uses
+  was not examined, and the breakdown has no per-access count, so no saving
+  is estimated.

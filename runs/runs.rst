@@ -253,6 +253,42 @@ records named in the last column give the report lines.
      - 0 markers
      - 979,821
      - Stepping B: hold and transition ECO
+   * - sign-off of the release databases with the full-load window, commit 488ff65, stepping A
+     - sign-off: SIGNOFF PASS (power 71.586 mW at full load, IR drop 0.101%)
+     - +0.098
+     - 0
+     - +0.195 / +0.069
+     - n/a
+     - 0 markers
+     - unchanged
+     - Stepping C: power recovery
+   * - same, stepping B
+     - sign-off: SIGNOFF PASS (power 71.581 mW at full load, IR drop 0.101%)
+     - +0.122
+     - 0
+     - +0.181 / +0.049 (60 ps)
+     - n/a
+     - 0 markers
+     - unchanged
+     - Stepping C: power recovery
+   * - stepping C trials 1 to 7, from A's placement
+     - global route (trials 2, 6 and 7 routed in detail)
+     - -0.03 to -0.12 at global route
+     - up to -0.55
+     - positive at slow
+     - 0
+     - not run
+     - not recorded
+     - Stepping C: power recovery
+   * - stepping C layout of record (trial 6, base_c), commit 92447ec
+     - GDS before stepping B's ECO; tree check: insertion 2.826, spread 0.336, u_bank_1_1 advance 0.313 (over)
+     - see record
+     - see record
+     - see record
+     - 0
+     - not run
+     - 940,171 standard cells
+     - Stepping C: power recovery
 
 The overflow column is the global route of the placed design, run as an
 estimate, except for the clock tree runs, whose global route is a stage of

@@ -39,3 +39,24 @@ dmt_tx-b,setup_slack_ns,0.122099
 dmt_tx-b,synth_cells,82976
 dmt_tx-b,timed_endpoints,25194
 dmt_tx-b,wire_length_um,5.38538e+06
+dmt_tx-c,bench_idle_end_ns,412810
+dmt_tx-c,bench_idle_start_ns,300310
+dmt_tx-c,bench_latency_cycles,53002
+dmt_tx-c,bench_symbol_cycles,26496
+dmt_tx-c,bench_symbol_samples,8832
+dmt_tx-c,bench_workload_end_ns,2.76886e+06
+dmt_tx-c,bench_workload_start_ns,1.26895e+06
+dmt_tx-c,cell_area_um2,943033
+dmt_tx-c,core_area_um2,8.45467e+06
+dmt_tx-c,die_area_um2,8.58376e+06
+dmt_tx-c,excepted_endpoints,1556
+dmt_tx-c,exceptions,16
+dmt_tx-c,hold_slack_ns,0.052172
+dmt_tx-c,max_delays_ns,9.435
+dmt_tx-c,period_ns,9.435
+dmt_tx-c,power_mw,62.7923
+dmt_tx-c,setup_slack_ns,0.151604
+dmt_tx-c,standard_cell_power_mw,41.2852
+dmt_tx-c,synth_cells,82976
+dmt_tx-c,timed_endpoints,25193
+dmt_tx-c,wire_length_um,5.3512e+06

@@ -11,7 +11,7 @@ with 16 SRAM macros and about 62,000 placed instances. Three steppings are
 built: stepping A on the base figures; stepping B, an ECO on A's routed
 database for 60 ps of hold uncertainty and a 0.75 ns transition limit; and
 stepping C, a full-layer revision with B's settings and a clock tree built
-for power (release 1.1, not yet signed off). The
+for power (release 1.1: SIGNOFF PASS, one own tree check open). The
 DMT transmitter specification, the interface note with every port and
 register, the integration note and the design review are in `doc/`.
 
@@ -57,28 +57,28 @@ among them) and `dmt_tx-b` (31 passed), every own check passing and
 
 ## Targets and results
 
-| Target (slow corner 1.08 V, 125 C, 5% OCV) | Limit | Stepping A | Stepping B | Source |
-|---|---|---|---|---|
-| Core clock | 105.984 MHz (9.435 ns) | setup WNS +0.098 ns (func), +1.997 ns (shift) | +0.122 ns (func), +1.999 ns (shift) | sign-off |
-| Hold | A 40 ps, B 60 ps of uncertainty | +0.195 / +0.123 / +0.069 ns at slow / typical / fast | +0.181 / +0.106 / +0.049 ns with 60 ps | sign-off |
-| Hold endpoints under 20 ps | sized for stepping B | none at any corner (+0.049 ns at fast with 60 ps) | | `make eco-size` on pass 5 |
-| Max data transition | A 1.0 ns, B 0.75 ns | met, worst 0.906 ns at slow | met, worst 0.647 ns at slow, 0.475 ns at typical | sign-off |
-| Capacitance | Liberty limits, SRAM outputs 64 fF | met | met | sign-off |
-| Clock slew | 150 ps at typical | met, worst 103.8 ps | met, worst 99.9 ps | sign-off |
-| Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | met, port registers within 0.147 ns of the mean arrival | met, within 0.148 ns | sign-off |
-| Clock insertion, skew | 3.0 ns; 0.6 ns (0.4 over registers, 0.2 macro advance) | 2.727 ns, 0.369 ns, every SRAM within 0.2 ns | 2.723 ns, 0.365 ns (tree frozen) | own check `clock_tree` |
-| Hold buffers | <= 10% of cell area | 4.44% (2,668 cells, 43,437 um2) | 4.44%; the ECO added 1 hold cell (16.3 um2, 0.002%) | own check `clock_tree`; ECO report |
-| Moved cells | B: <= 5% of A's 62,087 | | 13 moved, 81 added, 35 resized (limit 3,104) | sign-off goal `cells_moved` |
-| Idle power | <= 15% of full load | 8.60% (4.333 of 50.395 mW of standard-cell power) | 8.60% (4.332 of 50.389 mW) | own check `idle_power` |
-| Power at full load (three symbol periods after the first sample, typical) | | 71.586 mW: standard cells 50.079 (clock 22.641, sequential 16.508, combinational 10.930), SRAMs 21.507 | 71.581 mW: standard cells 50.074 (clock 22.636, sequential 16.500, combinational 10.938), SRAMs 21.507 | sign-off on the release databases, commit 488ff65 |
-| Static IR drop, at full load | <= 2% per rail | 0.101% (1.207 mV), at assumed TopMetal2 crossings | 0.101% (1.207 mV) | sign-off on the release databases, commit 488ff65 |
-| Outline, utilization | die <= 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 53.01% at floorplan, 57.5% final | same outline (frozen), 57.6% | sign-off goal; floorplan check |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | sign-off |
-| DRC, kit's extra rules | clean | 0 markers (pass 5 layout, equal to the release run's) | 0 markers (equal layout built in the clone of pass 5) | `signoff run --only drc` with extra rules |
-| Instances | planned about 58,000, bar 116,000 | 62,087 placed cells | 62,199 placed cells | sign-off |
-| Symbol period, samples, latency | 26,496 cycles, 8,832, <= 53,024 cycles | 26,496, 8,832, 53,002 | same RTL | bench workload |
-| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | same RTL | sign-off |
-| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | same RTL | sign-off |
+| Target (slow corner 1.08 V, 125 C, 5% OCV) | Limit | Stepping A | Stepping B | Stepping C | Source (C: layout of commit 92447ec, sign-off and own checks at commit 403c510) |
+|---|---|---|---|---|---|
+| Core clock | 105.984 MHz (9.435 ns) | setup WNS +0.098 ns (func), +1.997 ns (shift) | +0.122 ns (func), +1.999 ns (shift) | +0.152 ns (func), +1.952 ns (shift) | sign-off |
+| Hold | A 40 ps, B 60 ps of uncertainty | +0.195 / +0.123 / +0.069 ns at slow / typical / fast | +0.181 / +0.106 / +0.049 ns with 60 ps | +0.181 / +0.099 / +0.052 ns with 60 ps; with Liberty 0.1.4 +0.153 / +0.079 / +0.030 ns | sign-off |
+| Hold endpoints under 20 ps | sized for stepping B | none at any corner (+0.049 ns at fast with 60 ps) | | none at any corner (+0.052 ns at fast with 60 ps) | `make eco-size` on pass 5 |
+| Max data transition | A 1.0 ns, B 0.75 ns | met, worst 0.906 ns at slow | met, worst 0.647 ns at slow, 0.475 ns at typical | met, worst 0.652 ns at slow, 0.541 ns at typical | sign-off |
+| Capacitance | Liberty limits, SRAM outputs 64 fF | met | met | met | sign-off |
+| Clock slew | 150 ps at typical | met, worst 103.8 ps | met, worst 99.9 ps | met, worst 147.4 ps | sign-off |
+| Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | met, port registers within 0.147 ns of the mean arrival | met, within 0.148 ns | met, within 0.082 ns | sign-off |
+| Clock insertion, skew | 3.0 ns; 0.6 ns (0.4 over registers, 0.2 macro advance) | 2.727 ns, 0.369 ns, every SRAM within 0.2 ns | 2.723 ns, 0.365 ns (tree frozen) | 2.828 ns, 0.333 ns; **`u_bank_1_1` leads its slice by 0.313 ns, over 0.2 ns** (typical 0.260, fast 0.200) | own check `clock_tree` |
+| Hold buffers | <= 10% of cell area | 4.44% (2,668 cells, 43,437 um2) | 4.44%; the ECO added 1 hold cell (16.3 um2, 0.002%) | 4.73%; the ECO added 21 hold cells (342.9 um2) | own check `clock_tree`; ECO report |
+| Moved cells | B: <= 5% of A's 62,087 | | 13 moved, 81 added, 35 resized (limit 3,104) | not limited (full-layer revision) | sign-off goal `cells_moved` |
+| Idle power | <= 15% of full load | 8.60% (4.333 of 50.395 mW of standard-cell power) | 8.60% (4.332 of 50.389 mW) | not finished at this commit | own check `idle_power` |
+| Power at full load (three symbol periods after the first sample, typical) | | 71.586 mW: standard cells 50.079 (clock 22.641, sequential 16.508, combinational 10.930), SRAMs 21.507 | 71.581 mW: standard cells 50.074 (clock 22.636, sequential 16.500, combinational 10.938), SRAMs 21.507 | 62.792 mW: standard cells 41.285 (clock 13.904, sequential 16.450, combinational 10.931), SRAMs 21.507; 17.6% under B, goal <= 42.56 mW met | sign-off on the release databases, commit 488ff65 |
+| Static IR drop, at full load | <= 2% per rail | 0.101% (1.207 mV), at assumed TopMetal2 crossings | 0.101% (1.207 mV) | 0.094% (1.133 mV) | sign-off on the release databases, commit 488ff65 |
+| Outline, utilization | die <= 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 53.01% at floorplan, 57.5% final | same outline (frozen), 57.6% | same outline (frozen against B), 57.1% | sign-off goal; floorplan check |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | sign-off |
+| DRC, kit's extra rules | clean | 0 markers (pass 5 layout, equal to the release run's) | 0 markers (equal layout built in the clone of pass 5) | not run | `signoff run --only drc` with extra rules |
+| Instances | planned about 58,000, bar 116,000 | 62,087 placed cells | 62,199 placed cells | 61,655 placed cells | sign-off |
+| Symbol period, samples, latency | 26,496 cycles, 8,832, <= 53,024 cycles | 26,496, 8,832, 53,002 | same RTL | same RTL | bench workload |
+| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | same RTL | same RTL | sign-off |
+| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | same RTL | same RTL | sign-off |
 
 The release run's layout of stepping A is the layout of closure pass 5: its
 DEF is byte for byte that of pass 5, and `strmcmp` finds the two GDS files
@@ -93,6 +93,19 @@ B: hold and transition ECO" (`runs/eco_b.rst`); table of runs in
 
 Closed:
 
+- Full-load power of record: sign-off's `[power]` counts the three symbol
+  periods after the first sample in all three configurations (the
+  idle-power check's window); A and B judged again on the release
+  databases at commit 488ff65. `scripts/power_breakdown.py` splits
+  standard-cell power by group and part (run record "Stepping C: power
+  recovery"): in B the clock group drew 22.9 of 50.4 mW, 19.8 of it in
+  1,355 sg13g2_buf_16 tree buffers.
+- Stepping C's layout flow (`flow/stepping_c.mk`, `flow/stepping_c/`),
+  seven tree trials at global route and three routed, the clock review of
+  its tree (design review DR-31 to DR-39), its sign-off configuration with a
+  power goal, hand-off views (`make handoff`, 29 read-back checks pass) and
+  the Liberty revision comparison (hold with 0.1.4 +0.153 / +0.079 /
+  +0.030 ns with 60 ps).
 - Stepping A and stepping B: every sign-off check, in one `make signoff`
   from a fresh clone of the release commit, and the own checks on both (scan
   shift through all nine chains, four-state reset, floorplan and
@@ -119,17 +132,24 @@ Closed:
 
 Open:
 
-- Stepping C (release 1.1, power recovery, `signoff/dmt_tx_c.toml`) is not
-  signed off. Its layout of record (flow variant `base_c`, commit 92447ec,
-  six and eight threads) meets the tree targets on its own extraction at
-  slow (insertion 2.826 ns, register spread 0.336 ns, skew 0.336 ns,
-  hold cells 4.71%) except the macro advance of `u_bank_1_1`, 0.313 ns
-  against 0.2 ns: two long leaves of its own slice are 0.15 ns later than
-  the rest, and the attempt to delay the macro's clock in the post-route
-  ECO stopped the setup repair (run record "Stepping C: power recovery").
-  Its stepping-B ECO, sign-off and power at full load were still running
-  when this was written; the power estimate at global route is 44.80 mW of
-  standard cells against 53.82 mW for A on the same estimate (-17%).
+- **Stepping C (release 1.1, power recovery) is not signed off.** Its
+  layout (flow variant `base_c`, trial 6 of the run record "Stepping C:
+  power recovery", built with the scripts of commit 92447ec at six and eight
+  threads) and stepping B's ECO on it (`base_c_b`) give **SIGNOFF PASS
+  dmt_tx-c** (31 passed, the lock, `[frozen]` against B's final database and
+  the power goal among them; judged at commit 403c510 with `--record`).
+  Standard-cell power at full load is 41.285 mW against B's 50.074 mW
+  (-17.6%, goal 42.56 mW). Own checks: scan shift, four-state reset and
+  floorplan pass; the tree check fails on one SRAM: `u_bank_1_1` leads
+  the latest register of its slice by 0.313 ns at slow (0.260 typical,
+  0.200 fast) against the 0.2 ns macro advance, because two long leaves
+  of its own slice come 0.15 ns after the rest. It is listed in
+  `signoff/pending`. Delaying that macro's clock in the post-route ECO
+  stopped the setup repair there (GRT-0703), and a change at the tree stage
+  (splitting those leaves) was not run. Every other tree figure passes at
+  all three corners (insertion 2.828 / 1.900 / 1.319 ns, register spread
+  0.333 / 0.278 / 0.219 ns). Idle power and the supply-wire comparison of
+  C had not finished when this was written.
 - No `make signoff` from a fresh clone has built and judged all three
   steppings. The Makefile builds A and C side by side and judges A, B and
   C; A's and B's scripts, settings and thread counts are the release run's,
