@@ -317,6 +317,10 @@ B's figures (sign-off 11 ps under the ECO's margin, 0.1.4 another 40 ps
 under 0.1.3); C came out 28 ps under its margin at fast and 22 ps lower
 again with 0.1.4.
 
+Own checks of stepping C: scan shift (nine chains), four-state reset,
+floorplan, idle power (7.61%) and the supply-wire comparison against its
+layout (117,261 shapes equal) pass; the tree check fails (below).
+
 Tree check on the final database (slow on the flow's extraction, typical
 and fast on the hand-off SPEF of each corner):
 
@@ -339,6 +343,37 @@ fed from the level above. It was not run.
 Not run on stepping C: the kit's extra DRC rules, a ``make signoff`` from a
 fresh clone, and a comparison of A's and B's final DEFs with the release
 run's after the stepping C changes.
+
+Breakdown after
+~~~~~~~~~~~~~~~
+
+``make power-breakdown BREAKDOWN_VARIANT=base_c_b`` on C's final netlist,
+extraction and the full-load dump of its own idle-power check (which gives
+41.511 mW of standard cells against B's 50.389 mW, -17.6%, and idle power
+of 7.61%, 3.159 mW). Clock group by part, mW:
+
+========================= ================== ================== ========
+Part                      B (cells, mW)      C (cells, mW)      Saved
+========================= ================== ================== ========
+trunk and hubs            7, 0.209           7, 0.177           0.03
+taps and tap legs         36, 0.638          36, 0.632          0.01
+tap pads                  62, 1.007          55, 0.266          0.74
+clock gates               6, 0.048           6, 0.040           0.01
+tree levels               416, 7.944         296, 5.394         2.55
+leaf buffers              939, 11.878        730, 6.871         5.01
+SRAM clock buffers        --                 13, 0.069          -0.07
+dummy loads               442, 0.839         168, 0.458         0.38
+register-port tree        33, 0.301          33, 0.188          0.11
+Clock group               22.864             14.096             8.77
+========================= ================== ================== ========
+
+Registers (16.29 mW), repair buffers (6.34 mW), the rest of the logic
+(4.62 mW) and the SRAM input delay cells (0.17 mW) are within 0.1 mW of
+B's. Against the expectations above: the leaves saved 5.0 mW (expected
+about 5.4 with fixes 1 and 2 on the leaves), the levels 2.6 mW, more than
+expected, because leaves of eight left 120 fewer level buffers as well as
+lighter inputs; the pads 0.74 mW (expected 0.7) and the dummy loads
+0.38 mW (expected 0.3).
 
 Candidates for a later RTL job
 ------------------------------

@@ -69,7 +69,7 @@ among them) and `dmt_tx-b` (31 passed), every own check passing and
 | Clock insertion, skew | 3.0 ns; 0.6 ns (0.4 over registers, 0.2 macro advance) | 2.727 ns, 0.369 ns, every SRAM within 0.2 ns | 2.723 ns, 0.365 ns (tree frozen) | 2.828 ns, 0.333 ns; **`u_bank_1_1` leads its slice by 0.313 ns, over 0.2 ns** (typical 0.260, fast 0.200) | own check `clock_tree` |
 | Hold buffers | <= 10% of cell area | 4.44% (2,668 cells, 43,437 um2) | 4.44%; the ECO added 1 hold cell (16.3 um2, 0.002%) | 4.73%; the ECO added 21 hold cells (342.9 um2) | own check `clock_tree`; ECO report |
 | Moved cells | B: <= 5% of A's 62,087 | | 13 moved, 81 added, 35 resized (limit 3,104) | not limited (full-layer revision) | sign-off goal `cells_moved` |
-| Idle power | <= 15% of full load | 8.60% (4.333 of 50.395 mW of standard-cell power) | 8.60% (4.332 of 50.389 mW) | not finished at this commit | own check `idle_power` |
+| Idle power | <= 15% of full load | 8.60% (4.333 of 50.395 mW of standard-cell power) | 8.60% (4.332 of 50.389 mW) | 7.61% (3.159 of 41.511 mW) | own check `idle_power` |
 | Power at full load (three symbol periods after the first sample, typical) | | 71.586 mW: standard cells 50.079 (clock 22.641, sequential 16.508, combinational 10.930), SRAMs 21.507 | 71.581 mW: standard cells 50.074 (clock 22.636, sequential 16.500, combinational 10.938), SRAMs 21.507 | 62.792 mW: standard cells 41.285 (clock 13.904, sequential 16.450, combinational 10.931), SRAMs 21.507; 17.6% under B, goal <= 42.56 mW met | sign-off on the release databases, commit 488ff65 |
 | Static IR drop, at full load | <= 2% per rail | 0.101% (1.207 mV), at assumed TopMetal2 crossings | 0.101% (1.207 mV) | 0.094% (1.133 mV) | sign-off on the release databases, commit 488ff65 |
 | Outline, utilization | die <= 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 53.01% at floorplan, 57.5% final | same outline (frozen), 57.6% | same outline (frozen against B), 57.1% | sign-off goal; floorplan check |
@@ -148,8 +148,8 @@ Open:
   stopped the setup repair there (GRT-0703), and a change at the tree stage
   (splitting those leaves) was not run. Every other tree figure passes at
   all three corners (insertion 2.828 / 1.900 / 1.319 ns, register spread
-  0.333 / 0.278 / 0.219 ns). Idle power and the supply-wire comparison of
-  C had not finished when this was written.
+  0.333 / 0.278 / 0.219 ns). Idle power 7.61% and the supply-wire
+  comparison (117,261 shapes equal) pass.
 - No `make signoff` from a fresh clone has built and judged all three
   steppings. The Makefile builds A and C side by side and judges A, B and
   C; A's and B's scripts, settings and thread counts are the release run's,
