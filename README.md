@@ -188,12 +188,12 @@ Open:
 | `model/` | bit-exact reference model in Python and its checks |
 | `tests/` | vector generator (`gen_cases.py`), generated vectors and bad cases in `tests/cases/`, unit benches in `tests/unit/`, deliberate faults in `tests/faults/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`), the flow's SDC, and stepping B's two changes (`stepping_b.sdc`) |
-| `flow/` | ORFS configuration and the project's own Tcl stages, hand-off rules |
-| `eco/` | the stepping-B ECO stage |
-| `scripts/` | own checks: floorplan, scan shift, four-state reset, clock tree, idle power, supply wires, ECO size; hand-off writers and read-back; feed points |
-| `signoff/` | sign-off configurations of both steppings, the locked limits, `pending` |
+| `flow/` | ORFS configuration and the project's own Tcl stages, hand-off rules; stepping C's settings (`stepping_c.mk`) and its own tree, pad and post-route scripts (`stepping_c/`) |
+| `eco/` | the stepping-B ECO stage, also run on stepping C's layout |
+| `scripts/` | own checks: floorplan, scan shift, four-state reset, clock tree, idle power, supply wires, ECO size; power breakdown and estimate; hand-off writers and read-back; feed points |
+| `signoff/` | sign-off configurations of the three steppings, the locked limits, `pending` |
 | `doc/` | specification, interface note, integration note, design review, pin order |
-| `runs/` | table of runs, run records, layout picture, recorded sign-off figures |
+| `runs/` | table of runs, run records, layout pictures (A: `layout.png`, C: `layout_c.png`), recorded sign-off figures |
 
 ## Tools
 
