@@ -152,9 +152,11 @@ Open:
   comparison (117,261 shapes equal) pass.
 - No `make signoff` from a fresh clone has built and judged all three
   steppings. The Makefile builds A and C side by side and judges A, B and
-  C; A's and B's scripts, settings and thread counts are the release run's,
-  but their final DEFs have not been compared with the release run's after
-  the stepping C changes.
+  C. A's and B's final DEFs have not been compared with the release run's
+  after the stepping C changes. What was compared: no file that A's and B's
+  builds read changed since 66bdea6 other than `eco/eco.mk` and the
+  Makefile, and `make -n` for B's final GDS (A's build and B's ECO) prints
+  the same 57 commands at 66bdea6 and at e67ceb7, stamp hashing aside.
 - Idle power is measured with zero-delay simulation, so glitches are not
   counted. Buses over 63 bits (SRAM model internals) are left out of its
   dump, and 99.66% of pins are annotated.
