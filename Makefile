@@ -12,6 +12,10 @@ SHELL = /bin/bash
 
 DESIGN = dmt_tx
 FLOW_VARIANT ?= base
+# Stepping C's layout variant, and the variant of stepping A whose synthesis, floorplan and
+# placement it shares (see PLACEMENT).
+VARIANT_C = base_c
+VARIANT_A ?= base
 FLOW_WORK = build/flow
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
@@ -43,6 +47,8 @@ endef
 
 # SYNTHESIS
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+ifneq ($(FLOW_VARIANT),$(VARIANT_C))
 
 $(STAMPS)/1_synth.sha: $(VERILOG_FILES) constraints/dmt_tx.sdc flow/config.mk FORCE
 	$(content_hash)
@@ -115,6 +121,24 @@ $(RESULTS)/3_place.odb: $(STAMPS)/3_place.sha | $(RESULTS)/3_2_place_scan.odb
 	$(ORFS) $(PLACE_SETTINGS) run RUN_SCRIPT=flow/repair_setup.tcl RUN_LOG_NAME_STEM=3_6_place_repair_setup
 	cp $(RESULTS)/3_6_place_repair_setup.odb $@
 	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
+
+else
+# Stepping C has stepping A's RTL, macros, pins, outline and placement scripts, and shares A's
+# synthesis, floorplan and placement: its variant takes A's results and logs up to the placement.
+# Placement at another thread count is another placement, so C starts from the one that A's build
+# made at A's thread count, and C's own thread count applies from the clock tree on. A's build
+# makes them first (build-steppings); without A's placement stamp make stops here.
+A_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT_A)
+
+$(STAMPS)/3_place.sha: $(FLOW_WORK)/stamps/$(VARIANT_A)/3_place.sha FORCE
+	$(content_hash)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/3_place.sha
+	@mkdir -p $(RESULTS) $(LOGS)
+	cp $(A_RESULTS)/1_* $(A_RESULTS)/2_* $(A_RESULTS)/3_* $(A_RESULTS)/mem.json $(A_RESULTS)/clock_period.txt $(RESULTS)/
+	cp $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT_A)/[123]_* $(LOGS)/
+	touch $@
+endif
 
 place: $(RESULTS)/3_place.odb
 
@@ -419,12 +443,15 @@ signoff-stepping-c-judge:
 NUM_CORES_C ?= 6
 
 stepping-c:
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(VARIANT_C) NUM_CORES=$(NUM_CORES_C) eco
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(VARIANT_C) VARIANT_A=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES_C) eco
 
-# Stepping A and stepping C build side by side, each at its own fixed thread count (8 and 6 of the
-# 15 cores), and stepping B's ECO follows A's final database. Each build logs to its own file.
+# Stepping A's build makes the placement that C shares; then A and C build side by side, each at
+# its own fixed thread count (8 and 6 of the 15 cores), and stepping B's ECO follows A's final
+# database. Each build logs to its own file.
 build-steppings:
 	@mkdir -p $(OWN_WORK)
+	@$(MAKE) --no-print-directory $(RESULTS)/3_place.odb > $(OWN_WORK)/build_a_place.log 2>&1 \
+	  || { tail -n 3 $(OWN_WORK)/build_a_place.log; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory $(RESULTS)/6_final.gds > $(OWN_WORK)/build_a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory stepping-c > $(OWN_WORK)/build_c.log 2>&1 & c=$$!; \

@@ -3,8 +3,8 @@
 # Its layout is stepping A's flow with a clock tree built for power, in the flow variant
 # $(VARIANT_C); stepping B's ECO (eco/eco.mk) then takes it to B's hold uncertainty and transition
 # limit in the variant $(VARIANT_C)_b, which signoff/dmt_tx_c.toml judges. The choices and their
-# savings are in the run record "Stepping C: power recovery".
-VARIANT_C = base_c
+# savings are in the run record "Stepping C: power recovery". VARIANT_C is set in the Makefile,
+# whose placement rules read it: C shares stepping A's synthesis, floorplan and placement.
 
 # Stepping A's scripts and settings, which the other variants keep. The stamps of the clock tree,
 # the global route and the ECO hash the files named here.

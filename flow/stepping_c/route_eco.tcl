@@ -44,7 +44,8 @@ global_route -start_incremental
 # can leave a tap early. Here, on the extraction at the slow corner, early taps get pads (below).
 # Stages after an early SRAM's own clock buffer were tried as well: the setup repair below then
 # stopped on the new nets to the macro's clock pins (GRT-0703), with or without legalizing and
-# routing them first.
+# routing them first. An early SRAM is therefore delayed by a change of cell only (SRAM CLOCK
+# DELAY, below), which makes no new net.
 # Leaf sizing did not serve: on trial 2's routes, making every leaf more than 0.3 ns ahead of the
 # latest register one size smaller took 773 of 820 leaves down a size and narrowed the spread by
 # 0.02 ns only, and on trial 7's routes making the four latest leaves larger made the spread
@@ -206,6 +207,88 @@ retime
 set table [leaves]
 utl::report [format "Clock balance: %d pads on the extraction (%.3f ns a stage), latest %.3f ns, spread %.3f ns." \
   $pads_added $pad_delay [latest_of $table] [spread_of $table]]
+
+# SRAM CLOCK DELAY
+# The tree stage hangs an SRAM on the leaf of its slice clocked closest to 0.1 ns before the
+# slice's latest register, on placement estimates. On trial 6's routes two long leaves of
+# u_bank_1_1's slice came 0.15 ns later than that estimate, and its macro led the slice by
+# 0.334 ns against the macro advance of 0.2 ns. Making the macro's own buffers smaller moved it by
+# 1 ps. Here, on the extraction at the slow corner, an SRAM that leads its slice by more than
+# 0.15 ns and hangs on a chain of two own buffers gets the first of them, which drives only the
+# second, changed to the delay cell that brings its lead closest to 0.1 ns. The second buffer
+# still drives the macro's clock pins, so their slew stays that of an sg13g2_buf_4 (a delay cell
+# driving the pins gave 0.20 ns of slew at slow on u_bank_1_1, over the clock-pin slew limit).
+# A change of cell makes no new net, so the setup repair below finds a route on every net.
+proc macro_leads {} {
+  set latest [dict create]
+  set macros [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string match *.u_ram.u_macro/* $name] } {
+      set macro [get_full_name [get_cells -of_objects $pin]]
+      if { ![dict exists $macros $macro] || $arrival < [dict get $macros $macro] } {
+        dict set macros $macro $arrival
+      }
+      continue
+    }
+    set slice [lindex [split $name .] 0]
+    if { ![dict exists $latest $slice] || $arrival > [dict get $latest $slice] } {
+      dict set latest $slice $arrival
+    }
+  }
+  set leads [dict create]
+  dict for {macro arrival} $macros {
+    set slice [lindex [split $macro .] 0]
+    if { [dict exists $latest $slice] } {
+      dict set leads $macro [expr { [dict get $latest $slice] - $arrival }]
+    }
+  }
+  return $leads
+}
+proc driver_of { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+    return "NULL"
+  }
+  return [[$net getFirstOutput] getInst]
+}
+set sram_delays 0
+dict for {macro lead} [macro_leads] {
+  if { $lead <= 0.15 } {
+    continue
+  }
+  utl::report [format "%s leads its slice by %.3f ns." $macro $lead]
+  set last [driver_of [[$block findInst $macro] findITerm A_CLK]]
+  set first [expr { $last == "NULL" ? "NULL" : [driver_of [$last findITerm A]] }]
+  if { $first == "NULL" || ![string match clock_sram* [$last getName]] \
+         || ![string match clock_sram* [$first getName]] \
+         || [llength [[[$first findITerm X] getNet] getITerms]] != 2 } {
+    utl::report "  It has no chain of two own clock buffers, and is left as it is."
+    continue
+  }
+  set name [$first getName]
+  set original [[$first getMaster] getName]
+  set best $original
+  set best_lead $lead
+  foreach cell { sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 } {
+    replace_cell [get_cells $name] $cell
+    retime
+    set tried [dict get [macro_leads] $macro]
+    utl::report [format "  %s as %s: lead %.3f ns." $name $cell $tried]
+    if { abs($tried - 0.1) < abs($best_lead - 0.1) } {
+      set best $cell
+      set best_lead $tried
+    }
+  }
+  replace_cell [get_cells $name] $best
+  retime
+  if { $best != $original } {
+    incr sram_delays
+  }
+  utl::report [format "  %s made %s: lead %.3f ns." $name $best [dict get [macro_leads] $macro]]
+}
+utl::report "Clock balance: $sram_delays SRAM clock buffers made delay cells."
 
 # The new pads are placed legally and routed globally here, so that the resizer below finds a
 # global route on every net of the paths that it repairs.
