@@ -216,7 +216,7 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.v $(RESULTS)/6_
 $(RESULTS)/1_2_yosys.v: $(RESULTS)/1_synth.odb ;
 
 # With every limit opened to 10 the tree check passes, and a skew limit of 10 ps alone must then
-# fail it, as must a database that is not there.
+# fail it, as must a database that is not there, and its slow-corner extraction.
 CLOCK_CHECK = $(ORFS) run RUN_SCRIPT=scripts/clock_tree_check.tcl CLOCK_SDC=constraints/dmt_tx.sdc
 OPEN_LIMITS = INSERTION_LIMIT=10 SKEW_LIMIT=10 SPREAD_LIMIT=10 ADVANCE_LIMIT=10 HOLD_AREA_LIMIT=10
 
@@ -229,6 +229,9 @@ check-clock-tree-bad: $(RESULTS)/5_1_grt.odb
 	! $(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_tree_check_missing CLOCK_DB=$(RESULTS)/missing.odb \
 	  CLOCK_REPORT=$(REPORTS)/clock_tree_check_missing.rpt
 	grep -q "FLW-0502" $(LOGS)/clock_tree_check_missing.log
+	! $(ORFS) run RUN_SCRIPT=scripts/clock_extract.tcl RUN_LOG_NAME_STEM=clock_extract_missing \
+	  EXTRACT_DB=$(RESULTS)/missing.odb EXTRACT_SPEF=$(RESULTS)/missing_slow.spef
+	test ! -e $(RESULTS)/missing_slow.spef
 
 # REPORTS
 # Slack by corner in func mode, SRAM read and input hold paths, congestion, and the layout picture.
@@ -347,10 +350,13 @@ own-reset_xcheck:
 own-utilization:
 	$(MAKE) --no-print-directory check-floorplan
 
-# The tree after routing, on the flow's extraction of the final database.
+# The tree after routing, at slow on a slow-corner extraction of the final database, scaled as
+# sign-off scales it. Until commit 40513bf this check read the flow's nominal 6_final.spef.
 own-clock_tree:
+	$(ORFS) run RUN_SCRIPT=scripts/clock_extract.tcl RUN_LOG_NAME_STEM=6_final_tree_extract \
+	  EXTRACT_DB=$(RESULTS)/6_final.odb EXTRACT_SPEF=$(RESULTS)/6_final_tree_slow.spef
 	$(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_tree_check_final CLOCK_DB=$(RESULTS)/6_final.odb \
-	  CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_REPORT=$(REPORTS)/6_final_clock.rpt
+	  CLOCK_SPEF=$(RESULTS)/6_final_tree_slow.spef CLOCK_REPORT=$(REPORTS)/6_final_clock.rpt
 
 own-idle_power:
 	$(MAKE) --no-print-directory idle-power
@@ -506,6 +512,17 @@ drc-extra:
 	signoff run build/drc_extra/dmt_tx_b.toml -D variant=$(VARIANT_B) --only drc -j 2 \
 	  --out $(SIGNOFF_OUT)/drc_extra_b > build/drc_extra/b.log 2>&1 & b=$$!; \
 	wait $$a; wait $$b; tail -n 4 build/drc_extra/a.log build/drc_extra/b.log
+
+# Stepping C's final database, in a run of its own (three threads).
+.PHONY: drc-extra-c
+
+drc-extra-c:
+	@mkdir -p build/drc_extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/dmt_tx_c.toml > build/drc_extra/dmt_tx_c.toml
+	grep -q "^extra_rules = true" build/drc_extra/dmt_tx_c.toml
+	signoff run build/drc_extra/dmt_tx_c.toml -D variant=$(VARIANT_C)_b --only drc -j 3 \
+	  --out $(SIGNOFF_OUT)/drc_extra_c > build/drc_extra/c.log 2>&1; status=$$?; \
+	tail -n 4 build/drc_extra/c.log; exit $$status
 
 verify: model-check cases-check bench mutants
 

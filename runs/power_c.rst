@@ -279,8 +279,39 @@ rest, not from its buffers. Stages of sg13g2_buf_4 after its own buffer (two
 for ``u_bank_1_1``, one for ``u_bank_1_2``) were tried next, but the setup
 repair that follows stopped on the new nets to the macros' clock pins
 (GRT-0703), in two runs, the second with the new cells legalized and
-globally routed first. The ECO of record leaves the SRAMs as the tree stage
-set them, so ``u_bank_1_1`` keeps its lead (see below).
+globally routed first. The first layout of record (commit 92447ec) left the
+SRAMs as the tree stage set them, and its tree check failed on
+``u_bank_1_1`` (0.313 ns at slow on the final extraction; see below).
+
+SRAM clock delay by a change of cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From commit 40513bf the same ECO delays an early SRAM without a new net: an
+SRAM that leads its slice by more than 0.15 ns on the extraction and hangs
+on a chain of two own clock buffers gets the first of them, which drives
+only the second, changed to the delay cell that brings its lead closest to
+0.1 ns. The second sg13g2_buf_4 still drives the macro's clock pins. A probe
+on the first layout's routes (``u_bank_1_1``, slow corner, the ECO's
+extraction) chose the stage: a delay cell in place of the buffer that
+drives the pins gave leads of 0.202 to 0.119 ns but 0.20 to 0.23 ns of slew
+at the macro's clock pins, over the clock-pin slew limit of 150 ps, while in
+the first stage it leaves the pins' slew at 0.079 ns. The ECO's log on
+trial 6's routes::
+
+    u_bank_1_1.u_ram.u_macro leads its slice by 0.334 ns.
+      clock_sram_4 as sg13g2_dlygate4sd1_1: lead 0.249 ns.
+      clock_sram_4 as sg13g2_dlygate4sd2_1: lead 0.164 ns.
+      clock_sram_4 as sg13g2_dlygate4sd3_1: lead -0.147 ns.
+      clock_sram_4 made sg13g2_dlygate4sd2_1: lead 0.164 ns.
+    u_bank_1_2.u_ram.u_macro leads its slice by 0.152 ns.
+      It has no chain of two own clock buffers, and is left as it is.
+    Clock balance: 1 SRAM clock buffers made delay cells.
+
+The ECO's setup repair then ran as before (setup WNS +0.173 ns, hold
++0.048 ns at fast on the ECO's own extraction). On the final database of
+stepping C's ECO the tree check reads ``u_bank_1_1`` 0.172 ns ahead at slow
+(0.151 ns at typical, 0.128 ns at fast), with insertion 2.911 ns and
+register spread 0.357 ns at slow.
 
 Stepping C of record
 --------------------
