@@ -14,6 +14,14 @@ SRAM inputs and scan shift with every gate open. DR-31 to DR-39 came from a
 reading of stepping C's clock tree with the same two documents and the same
 four cases, worked on the database of trial 2 at global route (run record
 "Stepping C: power recovery"), with stepping B's 60 ps of hold uncertainty.
+DR-40 to DR-43 came from a reading of the delay cell that stepping C's
+post-route ECO puts in ``u_bank_1_1``'s SRAM clock path, with the same two
+documents, worked on C's final database one corner a session: hold at the
+macro's inputs in both modes, setup of its read paths, slew, pulse width and
+advance at each corner, and scan shift in its slice. The delay cell broke no
+limit (hold at its inputs +0.121 ns at fast, read setup +0.319 ns at slow,
+narrowest phase 4.36 ns at slow against 0.40 ns, advance 0.172 / 0.151 /
+0.128 ns).
 
 The "Covered by" column names the test, check or run that must show the
 finding fixed. A name in ``tb`` is a run of the top-level testbench
@@ -368,3 +376,44 @@ the README lists it as open.
      - minor
      - Accepted. The delay-cell step skips tied pins.
      - None (count only).
+   * - DR-40
+     - The tree check at slow read the flow's nominal extraction, while
+       sign-off scales capacitance by 1.12 at slow. On sign-off's scaling
+       the register spread of steppings A and B is 0.411 ns, over the 0.4 ns
+       split, where the check gave 0.369 and 0.365 ns.
+     - serious
+     - The check extracts the final database at slow in a session of its
+       own (``scripts/clock_extract.tcl``). A and B keep their release
+       layouts and stay open in ``signoff/pending``. C reads 0.357 ns.
+     - Own check ``clock_tree`` on A, B and C.
+   * - DR-41
+     - ``adjust_rc`` scales from the factor of its last call. Where one
+       session extracts several corners, the second comes out at the ratio
+       of the factors: the fast parasitics of ``flow/route_extract.tcl``
+       carry 0.786 of nominal capacitance for 0.88, and the typical ones of
+       ``eco/extract.tcl`` 0.893 for 1.0. The post-route ECO's fast scene and
+       stepping B's ECO's typical scene read them. Hold repair there is
+       pessimistic, and no sign-off figure or hand-off view reads them.
+     - moderate
+     - Not changed here, since A's and B's layouts must stay those of the
+       release and C shares the scripts. One corner a session, as the
+       hand-off views and the tree check do.
+     - Open. Total capacitance of each corner's SPEF against the nominal
+       one.
+   * - DR-42
+     - The specification's section "Clock tree as built" named no SRAM
+       clock buffer of stepping C and no delay cell, while ``u_bank_1_1``
+       hangs two levels above its slice's leaves.
+     - minor
+     - Stepping C's distribution, its SRAM buffers and the delay-cell rule
+       are added to that section.
+     - Review of the section.
+   * - DR-43
+     - The delay-cell rule did not state its basis. ``u_bank_1_2`` reads
+       0.155 ns ahead at slow with the derates on the final database, over
+       the 0.15 ns trigger, and has no chain of two own buffers.
+     - minor
+     - The basis is stated (the slow-corner extraction with the SDC's
+       derates, after detailed routing), and the limit stays 0.2 ns at every
+       corner. ``u_bank_1_2`` needs no change.
+     - Own check ``clock_tree`` at slow, typical and fast.

@@ -292,9 +292,13 @@ it:
 - The pads that line the taps up are sg13g2_buf_4.
 - An SRAM whose leaf has no room gets a clock buffer of its own (one
   sg13g2_buf_4 beside the leaf, or two in series from the level above).
+  Where the routes leave such an SRAM more than 0.15 ns ahead of its slice,
+  the first of its two buffers is a delay cell (``u_bank_1_1``:
+  sg13g2_dlygate4sd2_1, advance 0.345 to 0.172 ns at slow).
 - The south hub and the trunk buffer ahead of it, which drove nothing in A
   and B, are left out.
 - The layout is stepping A's flow with this tree (flow variant ``base_c``),
+  from A's own synthesis, floorplan and placement,
   and stepping B's ECO, with a hold margin of 0.08 ns in place of 0.06 ns,
   takes it to B's settings (variant ``base_c_b``).
 
@@ -329,7 +333,7 @@ Open items
   and stepping B keeps 9 ps of hold at fast (Timing model).
 - SRAM contents, the twiddle table among them, do not survive a scan test
   and must be loaded again after it.
-- Stepping C clocks ``u_bank_1_1``'s SRAM 0.313 ns ahead of the latest
-  register of its slice at slow, over the 0.2 ns macro advance. Sign-off
-  timing passes on it, but stepping C is not signed off until that is
-  mended.
+- On sign-off's slow-corner parasitics the registers of steppings A and B
+  spread over 0.411 ns, 11 ps over the 0.4 ns split of the 0.6 ns skew.
+  Skew over all sinks (0.411 ns) and insertion (2.807 ns) are within the
+  specification. Their layouts are release 1.0's and stay as they are.

@@ -534,6 +534,26 @@ This keeps 0.26 ns of the 3.0 ns insertion limit in hand. The gate is the
 slowest single stage, because ``sg13g2_slgcp_1`` is the only size of the
 kit's gate with a test enable.
 
+Stepping C keeps the trunk, gates, legs and taps, and changes the
+distribution for power:
+
+- Leaf clusters hold up to eight registers, the kit's fanout limit, and a
+  leaf is an ``sg13g2_buf_8`` where its slew at placement stays under
+  0.1 ns. Roots and levels stay ``sg13g2_buf_16``.
+- Pads are ``sg13g2_buf_4``. The south hub and the trunk buffer ahead of it
+  drive nothing and are left out.
+- An SRAM whose chosen leaf has no room gets clock buffers of its own: one
+  ``sg13g2_buf_4`` beside the leaf, or two in series from the leaf's parent
+  net, so that the macro stays at its slice's depth.
+- After detailed routing, on the slow-corner extraction with the SDC's
+  derates, an SRAM more than 0.15 ns ahead of its slice that hangs on two
+  own buffers gets the first of them made the delay cell
+  (``sg13g2_dlygate4sd1_1``, ``sd2_1`` or ``sd3_1``) that brings its advance
+  closest to 0.1 ns. The second buffer still drives the macro's clock pins.
+  In stepping C this is ``u_bank_1_1``, whose advance goes from 0.345 to
+  0.172 ns at slow with ``sg13g2_dlygate4sd2_1``. Every macro must be at
+  most 0.2 ns ahead at every corner.
+
 SRAM timing
 -----------
 
