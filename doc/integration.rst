@@ -201,18 +201,18 @@ analysis of its own.
 
 Power at full load is sign-off's figure over three whole symbol periods
 after the first sample of the workload, at the typical corner with the
-release run's extraction (sign-off of the release databases at commit
-488ff65; stepping C's layout of commit 92447ec):
+release run's extraction (A and B: sign-off of the release 1.0 databases
+at commit 488ff65, equal in the release 1.1 run; C: the release 1.1 run):
 
 ==================  ==============  ==============  ==============
 Group (mW)          Stepping A      Stepping B      Stepping C
 ==================  ==============  ==============  ==============
-Clock               22.641          22.636          13.904
-Sequential          16.508          16.500          16.450
-Combinational       10.930          10.938          10.931
-Standard cells      50.079          50.074          41.285
+Clock               22.641          22.636          13.901
+Sequential          16.508          16.500          16.453
+Combinational       10.930          10.938          10.908
+Standard cells      50.079          50.074          41.261
 SRAMs               21.507          21.507          21.507
-Block               71.586          71.581          62.792
+Block               71.586          71.581          62.768
 ==================  ==============  ==============  ==============
 
 The static drop limit is 2% of the supply on each rail. At that power,
@@ -302,19 +302,20 @@ it:
   and stepping B's ECO, with a hold margin of 0.08 ns in place of 0.06 ns,
   takes it to B's settings (variant ``base_c_b``).
 
-Stepping C's timing against B's, from sign-off and the views' Liberty
-comparison:
+Stepping C's timing against B's, from sign-off, the views' Liberty
+comparison and the tree check (at slow on sign-off's scaling of the
+parasitics):
 
 ==========================  ==========================  ==========================
 Item                        Stepping B                  Stepping C
 ==========================  ==========================  ==========================
-Setup, slow                 +0.122 ns                   +0.152 ns
-Hold, slow / typ / fast     +0.181 / +0.106 / +0.049    +0.181 / +0.099 / +0.052
-Same with Liberty 0.1.4     +0.134 / +0.057 / +0.009    +0.153 / +0.079 / +0.030
-clk insertion, slow         2.723 ns                    2.828 ns
-Register spread, slow       0.365 ns                    0.333 ns
-Largest macro advance       under 0.2 ns                0.313 ns (``u_bank_1_1``)
-Clock slew, worst           99.9 ps                     147.4 ps (limit 150 ps)
+Setup, slow                 +0.122 ns                   +0.151 ns
+Hold, slow / typ / fast     +0.181 / +0.106 / +0.049    +0.162 / +0.081 / +0.037
+Same with Liberty 0.1.4     +0.134 / +0.057 / +0.009    +0.135 / +0.062 / +0.019
+clk insertion, slow         2.807 ns                    2.911 ns
+Register spread, slow       0.411 ns (over 0.4 ns)      0.357 ns
+Largest macro advance       0.131 ns                    0.172 ns (``u_bank_1_1``)
+Clock slew, worst           99.9 ps                     147.9 ps (limit 150 ps)
 ==========================  ==========================  ==========================
 
 The block's face is B's: ``make handoff`` holds C's pins to

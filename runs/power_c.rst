@@ -281,7 +281,7 @@ repair that follows stopped on the new nets to the macros' clock pins
 (GRT-0703), in two runs, the second with the new cells legalized and
 globally routed first. The first layout of record (commit 92447ec) left the
 SRAMs as the tree stage set them, and its tree check failed on
-``u_bank_1_1`` (0.313 ns at slow on the final extraction; see below).
+``u_bank_1_1`` (0.313 ns at slow on the flow's nominal extraction; see below).
 
 SRAM clock delay by a change of cell
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,72 +316,78 @@ register spread 0.357 ns at slow.
 Stepping C of record
 --------------------
 
-Layout ``base_c`` (trial 6) with the post-route ECO's pads, then stepping
-B's ECO with a 0.08 ns hold margin (``base_c_b``): 136 cells added (21 hold
-cells, 342.9 um2), 49 resized and 18 moved against the layout. Sign-off
-(``signoff run signoff/dmt_tx_c.toml --record``, eight threads): **SIGNOFF
-PASS dmt_tx-c**, 31 passed.
+Layout ``base_c`` (trial 6) with the post-route ECO's pads and the SRAM
+clock delay cell, then stepping B's ECO with a 0.08 ns hold margin
+(``base_c_b``): 105 cells added (17 hold cells, 277.6 um2), 39 resized and
+12 moved against the layout. Built and judged by ``make signoff`` in a
+fresh clone of commit 40513bf, C on six threads from A's placement (the
+release 1.1 run): **SIGNOFF PASS dmt_tx-c**, 30 passed (lock, rebuilt,
+levels and record not applicable in the clone). The same run gave SIGNOFF
+PASS for ``dmt_tx`` and ``dmt_tx-b``, whose final DEFs equal release 1.0's
+byte for byte. The first layout of record (commit 92447ec, judged at
+403c510) is in the third column.
 
-====================================  ================  ================
-Figure (sign-off, full load, typical)  Stepping B        Stepping C
-====================================  ================  ================
-Standard cells, mW                    50.074            41.285 (-17.6%)
-Clock group, mW                       22.636            13.904 (-38.6%)
-Sequential, mW                        16.500            16.450
-Combinational, mW                     10.938            10.931
-SRAMs, mW                             21.507            21.507
-Block, mW                             71.581            62.792
-Static IR drop                        0.101%            0.094%
-Setup WNS, slow (func / shift)        +0.122 / +1.999   +0.152 / +1.952
-Hold WNS with 60 ps, slow/typ/fast    +0.181 / +0.106   +0.181 / +0.099
-                                      / +0.049          / +0.052
-Worst data transition, slow           0.647 ns          0.652 ns
-Clock slew, worst                     99.9 ps           147.4 ps
-====================================  ================  ================
+=====================================  ================  ================  ================
+Figure (sign-off, full load, typical)  Stepping B        C, first layout   C of record
+=====================================  ================  ================  ================
+Standard cells, mW                     50.074            41.285            41.261 (-17.6%)
+Clock group, mW                        22.636            13.904            13.901 (-38.6%)
+Sequential, mW                         16.500            16.450            16.453
+Combinational, mW                      10.938            10.931            10.908
+SRAMs, mW                              21.507            21.507            21.507
+Block, mW                              71.581            62.792            62.768
+Static IR drop                         0.101%            0.094%            0.094%
+Setup WNS, slow (func / shift)         +0.122 / +1.999   +0.152 / +1.952   +0.151 / +1.954
+Hold WNS with 60 ps, slow              +0.181            +0.181            +0.162
+Hold WNS with 60 ps, typical           +0.106            +0.099            +0.081
+Hold WNS with 60 ps, fast              +0.049            +0.052            +0.037
+Worst data transition, slow            0.647 ns          0.652 ns          0.692 ns
+Clock slew, worst                      99.9 ps           147.4 ps          147.9 ps
+=====================================  ================  ================  ================
 
 Against the targets of the issue: standard-cell power 17.6% under B's on
 sign-off's figure, and the goal of 42.56 mW (85% of B) is met. Hold with the
-kit's Liberty 0.1.4 on C's hand-off views is +0.153 / +0.079 / +0.030 ns at
-slow / typical / fast with 60 ps (``make handoff-liberty-revision``), against
-+0.009 ns at fast for B. The margin of 0.08 ns in C's ECO was derived from
-B's figures (sign-off 11 ps under the ECO's margin, 0.1.4 another 40 ps
-under 0.1.3); C came out 28 ps under its margin at fast and 22 ps lower
-again with 0.1.4.
+kit's Liberty 0.1.4 on C's hand-off views is +0.135 / +0.062 / +0.019 ns at
+slow / typical / fast with 60 ps (``make handoff-liberty-revision``),
+against +0.009 ns at fast for B. The margin of 0.08 ns in C's ECO was
+derived from B's figures (sign-off 11 ps under the ECO's margin, 0.1.4
+another 40 ps under 0.1.3). C came out 43 ps under its margin at fast and
+18 ps lower again with 0.1.4. The delay cell costs 74 ps of hold at
+``u_bank_1_1``'s inputs at fast (design review, DR-40 to DR-43), but those
+inputs keep +0.121 ns, so the worst hold path lies elsewhere.
 
-Own checks of stepping C: scan shift (nine chains), four-state reset,
-floorplan, idle power (7.61%) and the supply-wire comparison against its
-layout (117,261 shapes equal) pass; the tree check fails (below).
-
-Tree check on the final database (slow on the flow's extraction, typical
-and fast on the hand-off SPEF of each corner):
+Own checks of stepping C in the same run: scan shift (nine chains),
+four-state reset, floorplan, idle power (7.62%, 3.159 of 41.487 mW) and the
+supply-wire comparison against its layout (117,261 shapes equal) pass. The
+tree check below passes at every corner. Its slow figures come from commit
+25b1d6f on, which extracts the final database at slow with sign-off's
+capacitance scaling of 1.12. Before that, the check read the flow's
+nominal extraction (DR-40), which gave 0.140 ns for ``u_bank_1_1`` here
+and 0.313 ns on the first layout. Typical and fast are read on the
+hand-off SPEF of each corner.
 
 ===================  ======  =======  =======
 Figure               slow    typical  fast
 ===================  ======  =======  =======
-Insertion, clk       2.828   1.900    1.319
-Register spread      0.333   0.278    0.219
-u_bank_1_1 advance   0.313   0.260    0.200
+Insertion, clk       2.911   1.899    1.319
+Register spread      0.357   0.278    0.219
+u_bank_1_1 advance   0.172   0.151    0.128
 ===================  ======  =======  =======
 
-Every other SRAM is within 0.2 ns, and hold cells are 4.73% of
-standard-cell area. The advance of ``u_bank_1_1`` is over its 0.2 ns at
-slow and typical, and at fast it reads 0.200 ns, which the check also
-fails. It stays open in ``signoff/pending`` (own check ``clock_tree``). The
-fix that remains is at the tree stage: splitting the two long leaves of
-``u_bank_1_1``'s slice, whose parent had no room for a copy, with a copy
-fed from the level above. It was not run.
-
-Not run on stepping C: the kit's extra DRC rules, a ``make signoff`` from a
-fresh clone, and a comparison of A's and B's final DEFs with the release
-run's after the stepping C changes.
+Every other SRAM is within 0.2 ns, and hold cells are 4.71% of
+standard-cell area. The kit's extra DRC rules (``make drc-extra-c``, 862
+rules, 70 minutes on three threads) give 0 markers on the same layout.
 
 Breakdown after
 ~~~~~~~~~~~~~~~
 
-``make power-breakdown BREAKDOWN_VARIANT=base_c_b`` on C's final netlist,
-extraction and the full-load dump of its own idle-power check (which gives
-41.511 mW of standard cells against B's 50.389 mW, -17.6%, and idle power
-of 7.61%, 3.159 mW). Clock group by part, mW:
+``make power-breakdown BREAKDOWN_VARIANT=base_c_b`` on the first layout of
+record (commit 92447ec): C's final netlist, extraction and the full-load
+dump of its own idle-power check (which gives 41.511 mW of standard cells
+against B's 50.389 mW, -17.6%, and idle power of 7.61%, 3.159 mW). The
+layout of record differs from it in one SRAM clock buffer and its ECO, and
+its sign-off figure is 0.024 mW lower. The breakdown was not run again.
+Clock group by part, mW:
 
 ========================= ================== ================== ========
 Part                      B (cells, mW)      C (cells, mW)      Saved

@@ -280,14 +280,23 @@ records named in the last column give the report lines.
      - not run
      - not recorded
      - Stepping C: power recovery
-   * - stepping C layout of record (trial 6, base_c), commit 92447ec
-     - GDS before stepping B's ECO; tree check: insertion 2.826, spread 0.336, u_bank_1_1 advance 0.313 (over)
+   * - stepping C first layout (trial 6, base_c), commit 92447ec
+     - GDS before stepping B's ECO; tree check on nominal parasitics: insertion 2.826, spread 0.336, u_bank_1_1 advance 0.313 (over)
      - see record
      - see record
      - see record
      - 0
      - not run
      - 940,171 standard cells
+     - Stepping C: power recovery
+   * - release 1.1: make signoff in a fresh clone of 40513bf (A, B, C)
+     - SIGNOFF PASS dmt_tx (29), dmt_tx-b (30), dmt_tx-c (30); A's and B's DEFs equal release 1.0's; C's tree at slow 2.911, 0.357, advance 0.172 (commit 7d9b263)
+     - C +0.151
+     - 0.00
+     - C +0.037 (60 ps, fast)
+     - 0
+     - 0 markers; extra rules 0 markers on C
+     - C 942,750 standard cells
      - Stepping C: power recovery
 
 The overflow column is the global route of the placed design, run as an

@@ -46,17 +46,17 @@ dmt_tx-c,bench_symbol_cycles,26496
 dmt_tx-c,bench_symbol_samples,8832
 dmt_tx-c,bench_workload_end_ns,2.76886e+06
 dmt_tx-c,bench_workload_start_ns,1.26895e+06
-dmt_tx-c,cell_area_um2,943033
+dmt_tx-c,cell_area_um2,942750
 dmt_tx-c,core_area_um2,8.45467e+06
 dmt_tx-c,die_area_um2,8.58376e+06
 dmt_tx-c,excepted_endpoints,1556
 dmt_tx-c,exceptions,16
-dmt_tx-c,hold_slack_ns,0.052172
+dmt_tx-c,hold_slack_ns,0.036888
 dmt_tx-c,max_delays_ns,9.435
 dmt_tx-c,period_ns,9.435
-dmt_tx-c,power_mw,62.7923
-dmt_tx-c,setup_slack_ns,0.151604
-dmt_tx-c,standard_cell_power_mw,41.2852
+dmt_tx-c,power_mw,62.7683
+dmt_tx-c,setup_slack_ns,0.15111
+dmt_tx-c,standard_cell_power_mw,41.2612
 dmt_tx-c,synth_cells,82976
 dmt_tx-c,timed_endpoints,25193
-dmt_tx-c,wire_length_um,5.3512e+06
+dmt_tx-c,wire_length_um,5.34533e+06
