@@ -61,7 +61,7 @@ Runs of record and the commits that made them:
   handoff-liberty-revision` and `make clock-tree-corners` at commit 40513bf
   in the working build, whose final DEF of C equals the release 1.1 run's
   byte for byte. The kit's extra DRC rules on the same layout: `make
-  drc-extra-c` at commit 0be8c80.
+  drc-extra-c` at commit 25b1d6f.
 - Release 1.0 run: `make signoff` and `make release` in a fresh clone of
   66bdea6 (A's and B's figures without another source).
 - Clock tree of A and B at typical and fast: `make clock-tree-corners` on
