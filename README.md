@@ -39,6 +39,12 @@ split of the 0.6 ns skew, with skew over all sinks 0.411 ns and insertion
 PASS and every own check. **Steppings A and B keep SIGNOFF PASS** and
 release 1.0's layouts, and their register spread at slow is listed open in
 `signoff/pending`.
+The judging half of `make signoff` (the three sign-off runs and every own
+check, without building) ran again at commit 221d8fb in the same clone on
+the same databases (64 minutes): SIGNOFF PASS for all three with the same
+counts, every own check of C passing, A's and B's tree checks failing as
+listed in `signoff/pending`, exit status 0, and `runs/signoff.csv` written
+back unchanged.
 
 Release 1.0 (steppings A and B): one `make signoff` in a fresh clone of
 commit 66bdea6 built stepping A to GDS and stepping B by its ECO and ended
