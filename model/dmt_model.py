@@ -567,7 +567,10 @@ class Transmitter:
     def data_symbol(self, words):
         pairs = self.active_pairs()
         word_count = self.words_count[self.active]
-        if len(words) < word_count:
+        # UNDERRUN: the fill closed before the symbol's first word and the further words that its
+        # L bits need (at most W - 1).
+        needed = 1 + min(max(words_per_symbol(pairs) - 1, 0), max(word_count - 1, 0))
+        if len(words) < needed:
             self.underrun = True
         values = encode_data_symbol(pairs, words, word_count)
         return self._send(map_symbol(pairs, values))

@@ -56,28 +56,40 @@ module dmt_regs_front (
   end
 
   // HANDSHAKE
-  // A transfer starts only after the core has dropped the previous acknowledge. An acknowledged
-  // access waits for reg_req to fall so that a core reset cannot repeat it.
-  logic served;   // acknowledged, waiting for reg_req to fall
+  // A transfer starts only after the core has dropped the previous acknowledge. core_rst_in_front_n
+  // asserts with rst_n and is released at a reg_clk edge, so no access starts or completes while
+  // the core is in reset, and reg_ack is cleared at once by a reset of either side. A request
+  // counts as acknowledged (served) only once reg_ack has been high at a reg_clk edge; it then
+  // waits for reg_req to fall, so that a core reset cannot repeat it. A request whose acknowledge a
+  // core reset cut before that edge is served again once the core is out of reset.
+  logic ack_rst_n;   // either side in reset
+  logic served;      // acknowledged, waiting for reg_req to fall
   logic start;
   logic complete;
 
-  assign start = req_pin & ~stale & ~front_req & ~served & ~ack_sync & core_rst_in_front_n;
+  assign ack_rst_n = front_rst_n & core_rst_in_front_n;
+  assign start = req_pin & ~stale & ~front_req & ~served & ~reg_ack & ~ack_sync & core_rst_in_front_n;
   assign complete = front_req & ack_sync & core_rst_in_front_n;
 
   always_ff @(posedge reg_clk or negedge front_rst_n) begin
     if (!front_rst_n) begin
       front_req <= 1'b0;
       served <= 1'b0;
-      reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
       front_req <= start | (front_req & ~ack_sync & core_rst_in_front_n);
-      served <= complete | (served & req_pin);
-      reg_ack <= complete | (reg_ack & req_pin & core_rst_in_front_n);
+      served <= req_pin & (served | reg_ack);
       if (complete) begin
         reg_rdata <= read_hold;
       end
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= complete | (reg_ack & req_pin);
     end
   end
 

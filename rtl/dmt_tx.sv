@@ -40,8 +40,8 @@ module dmt_tx (
   logic core_rst_n;          // core domain, asynchronous assertion
   logic slice_rst_n;         // core domain, synchronous assertion, for SRAM inputs and gate enables
   logic front_rst_n;         // register domain, asynchronous assertion
-  logic core_rst_in_front_n; // core reset seen in the register domain
-  logic front_rst_in_core_n; // register reset seen in the core domain
+  logic core_rst_in_front_n; // register domain, core reset, asynchronous assertion
+  logic front_rst_in_core_n; // core domain, register reset, synchronous assertion
 
   dmt_reset_sync #(.ASYNC_ASSERT(1)) u_rst_core (
     .clk       (clk),
@@ -66,7 +66,9 @@ module dmt_tx (
     .rst_out_n (front_rst_n)
   );
 
-  dmt_reset_sync #(.ASYNC_ASSERT(0)) u_rst_core_in_front (
+  // The core reset reaches the register port's acknowledge at once, so reg_ack is low at every
+  // reg_clk edge while rst_n is low; its release is synchronized like the others.
+  dmt_reset_sync #(.ASYNC_ASSERT(1)) u_rst_core_in_front (
     .clk       (reg_clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),

@@ -106,7 +106,21 @@ reason = "held until the request falls, and taken by the front only after its sy
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in every domain that it reaches"
+# Five reset synchronizers, each of two flops, release at a clock edge of their domain. Which
+# assert asynchronously and which at a clock edge, and why each is safe:
+# - u_rst_core (rst_n, clk), u_rst_front (reg_rst_n, reg_clk) and u_rst_core_in_front (rst_n,
+#   reg_clk) assert asynchronously. The first two reset their domains' flip-flops. The third gates
+#   reg_ack at once and stops the register front end from starting or completing an access; where
+#   it is read as data, a flip-flop that samples its fall may settle either way at that one edge,
+#   and the level stays low for at least two more reg_clk edges (60 ns) and two after rst_n rises,
+#   so every such flip-flop is low before the level is released.
+# - u_rst_slice (rst_n, clk) asserts at a clock edge: its flip-flops drive SRAM inputs and
+#   clock-gate enables, which change only after a clock edge, so a started write completes.
+# - u_rst_front_in_core (reg_rst_n, clk) asserts at a clock edge: the core reads it only as a
+#   synchronous qualifier of its side of the handshake. u_rst_front already holds reg_ack low, so
+#   its two-edge delay can only let a request raised before the reset start in the core, and that
+#   access is done in full and never acknowledged.
+reason = "rst_n asserts asynchronously through u_rst_core (the core's flip-flops) and u_rst_core_in_front (reg_ack and the front end's handshake), and at a clock edge through u_rst_slice (flip-flops that drive SRAM inputs and clock-gate enables, which change only after an edge so that a started write completes); reg_rst_n asserts asynchronously through u_rst_front (the front end) and at a clock edge through u_rst_front_in_core (a synchronous qualifier of the core's handshake, while u_rst_front already holds reg_ack low); each releases through two flip-flops of its own domain"
 
 # FAULTS
 [[fault]]
