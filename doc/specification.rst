@@ -307,17 +307,27 @@ the acknowledge through a two-flop synchronizer. The holds have no reset and
 are stable while the other side samples them, so the crossing paths get
 ``set_max_delay`` of one ``clk`` period with ``set_false_path -hold``.
 
-Each reset asserts asynchronously and is released through a synchronizer in
-its own domain. Each also drives a synchronizer in the other domain, whose
-output is used as a synchronous level: the front end drops its request and
-holds ``reg_ack`` low while the core is in reset, and the core ignores the
-request and drops its acknowledge while the front end is in reset. Logic that
-drives SRAM inputs, clock-gate enables and register write strobes takes the
-core reset through a synchronizer that also synchronizes its assertion, so a
-write cycle that has started completes, and no SRAM input changes inside the
-macro's hold window. Each reset must be held for three ``reg_clk`` cycles
-(60 ns), which covers the two synchronizer stages of both domains and the
-completion of a started write.
+Five two-flop reset synchronizers release their resets at a clock edge of
+their own domain. ``u_rst_core`` (``rst_n`` on ``clk``), ``u_rst_front``
+(``reg_rst_n`` on ``reg_clk``) and ``u_rst_core_in_front`` (``rst_n`` on
+``reg_clk``) assert asynchronously. The front end's acknowledge flip-flop is
+reset by either of its domain's resets, so ``reg_ack`` falls as soon as either
+side enters reset. The core reset's level in the front end also stops it from
+starting or completing an access, and makes it drop its request. The front
+end counts a request as acknowledged only once ``reg_ack`` has been high at a
+``reg_clk`` edge. Such a request then waits for ``reg_req`` to fall, so a core
+reset never repeats it. A request whose acknowledge a core reset cut before
+that edge is served again once the core is out of reset.
+
+``u_rst_front_in_core`` (``reg_rst_n`` on ``clk``) asserts at a clock edge.
+The core reads it only as a synchronous level: it ignores the request and
+drops its acknowledge while the front end is in reset. Logic that drives SRAM
+inputs, clock-gate enables and register write strobes takes the core reset
+through ``u_rst_slice``, which also asserts at a clock edge, so a write cycle
+that has started completes, and no SRAM input changes inside the macro's hold
+window. Each reset must be held for three ``reg_clk`` cycles (60 ns), which
+covers the two synchronizer stages of both domains and the completion of a
+started write.
 
 Unit interfaces
 ---------------

@@ -45,7 +45,7 @@ module dmt_regs_tb;
     .clk (clk), .rst_in_n (rst_n), .test_mode (1'b0), .rst_out_n (slice_rst_n));
   dmt_reset_sync #(.ASYNC_ASSERT(1)) u_rst_front (
     .clk (reg_clk), .rst_in_n (reg_rst_n), .test_mode (1'b0), .rst_out_n (front_rst_n));
-  dmt_reset_sync #(.ASYNC_ASSERT(0)) u_rst_core_in_front (
+  dmt_reset_sync #(.ASYNC_ASSERT(1)) u_rst_core_in_front (
     .clk (reg_clk), .rst_in_n (rst_n), .test_mode (1'b0), .rst_out_n (core_rst_in_front_n));
   dmt_reset_sync #(.ASYNC_ASSERT(0)) u_rst_front_in_core (
     .clk (clk), .rst_in_n (reg_rst_n), .test_mode (1'b0), .rst_out_n (front_rst_in_core_n));
@@ -335,28 +335,52 @@ module dmt_regs_tb;
   endtask
 
   // PORT MONITOR
-  // reg_ack must rise only while reg_req is high, never while the front end is in reset, and
-  // never once the core reset has had three reg_clk edges to reach the front end.
-  int   core_reset_edges = 0;
-  int   ack_count = 0;
+  // reg_ack must rise only while reg_req is high, and be low at every reg_clk edge while either
+  // reset is asserted. A host counts an access as acknowledged once reg_ack is high at an edge.
+  int   ack_count = 0;        // acknowledges as a host sees them: high at an edge after low
+  logic ack_edge_last = 1'b0;
+  logic ack_at_edge;
   logic reg_ack_last = 1'b0;
   logic core_reset_at_edge;
   logic front_reset_at_edge;
 
+  // A reset that falls in the time step of an edge counts from the next edge: the order of the
+  // two within one time step is the simulator's. The resets are low from time zero, with no
+  // falling edge, so the simulator applies them only at the first clock edge: edges before the
+  // first fall are not judged.
+  realtime core_fall_ns = 1.0e15;
+  realtime front_fall_ns = 1.0e15;
+
+  always @(negedge rst_n) core_fall_ns = $realtime;
+  always @(negedge reg_rst_n) front_fall_ns = $realtime;
+
+  realtime edge_ns;
+
   always @(posedge reg_clk) begin
-    core_reset_at_edge = !rst_n;
-    front_reset_at_edge = !reg_rst_n;
-    #1;
-    core_reset_edges = core_reset_at_edge ? core_reset_edges + 1 : 0;
-    if (reg_ack && !reg_ack_last) begin
+    edge_ns = $realtime;
+    ack_at_edge = reg_ack;
+    #0.001;
+    core_reset_at_edge = !rst_n && core_fall_ns < edge_ns;
+    front_reset_at_edge = !reg_rst_n && front_fall_ns < edge_ns;
+    if (ack_at_edge && !ack_edge_last) begin
       ack_count++;
+    end
+    if (core_reset_at_edge) begin
+      check(!ack_at_edge, "acknowledge high at an edge while the core is in reset");
+    end
+    if (front_reset_at_edge) begin
+      check(!ack_at_edge, "acknowledge high at an edge while the front end is in reset");
+    end
+    ack_edge_last = ack_at_edge;
+    #0.999;
+    if (reg_ack && !reg_ack_last) begin
       check(reg_req, "acknowledge without a request");
-      check(core_reset_edges < 3, "acknowledge while the core is in reset");
+      check(!core_reset_at_edge, "acknowledge rises while the core is in reset");
     end
     if (front_reset_at_edge) begin
       check(!reg_ack, "acknowledge high while the front end is in reset");
     end
-    if (core_reset_edges >= 3) begin
+    if (core_reset_at_edge) begin
       check(!reg_ack, "acknowledge high while the core is in reset");
     end
     reg_ack_last = reg_ack;
@@ -386,6 +410,8 @@ module dmt_regs_tb;
                         output logic [31:0] rdata);
     int cycles;
     int resets_at_ack;
+    logic acked;
+    logic [31:0] data_at_edge;
     @(posedge reg_clk);
     #2;
     reg_write = write;
@@ -395,13 +421,15 @@ module dmt_regs_tb;
     cycles = 0;
     do begin
       @(posedge reg_clk);
+      acked = reg_ack;   // as sampled by the edge, with the read data
+      data_at_edge = reg_rdata;
       #1;
       cycles++;
-    end while (!reg_ack && cycles < ACCESS_LIMIT);
-    check(reg_ack, $sformatf("access to %h never acknowledged", address));
+    end while (!acked && cycles < ACCESS_LIMIT);
+    check(acked, $sformatf("access to %h never acknowledged", address));
     last_latency = cycles;
     last_ack_time = $realtime;
-    rdata = reg_rdata;
+    rdata = data_at_edge;
     resets_at_ack = (rst_n && reg_rst_n) ? resets : -1;
     repeat ($urandom_range(release_delay)) begin
       @(posedge reg_clk);
@@ -427,6 +455,8 @@ module dmt_regs_tb;
                                    input logic [31:0] wdata, output logic [31:0] rdata,
                                    output bit abandoned);
     int cycles;
+    logic acked;
+    logic [31:0] data_at_edge;
     @(posedge reg_clk);
     #2;
     reg_write = write;
@@ -443,12 +473,14 @@ module dmt_regs_tb;
         wait (rst_n && reg_rst_n);
         return;
       end
+      acked = reg_ack;   // as sampled by the edge, with the read data
+      data_at_edge = reg_rdata;
       #1;
       cycles++;
-    end while (!reg_ack && cycles < ACCESS_LIMIT);
-    check(reg_ack, $sformatf("access to %h never acknowledged", address));
+    end while (!acked && cycles < ACCESS_LIMIT);
+    check(acked, $sformatf("access to %h never acknowledged", address));
     last_ack_time = $realtime;
-    rdata = reg_rdata;
+    rdata = data_at_edge;
     repeat ($urandom_range(release_delay)) begin
       @(posedge reg_clk or negedge reg_rst_n);
       if (!reg_rst_n) begin
