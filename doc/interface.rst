@@ -74,11 +74,13 @@ can work ahead and hold the next symbol's first word. Grants also follow
 the pace of the tone walk, so a framer that holds ``frm_valid`` high is not
 granted every cycle. Grants end when the walk has taken the last pair's bits.
 W larger than ceil(L/32) is a configuration error that changes no sample and
-keeps later symbols aligned: one surplus word may still be taken and dropped
-in the fill, and any surplus word not taken is discarded at the next fill,
-setting FRAMING. Which of the two happens to the first surplus word depends
-on the framer's timing. With W = 0 a data symbol still takes its
-first word but uses none of its bits.
+keeps later symbols aligned. Surplus words taken before the walk has taken
+the last pair's bits are dropped without an event, so a framer that is always
+ready may have all of them taken. A word granted as the walk ends is kept and
+discarded at the next fill before any grant (that fill's first grant is then
+in cycle 2). Any surplus word not taken is discarded at the next fill. Each
+discarded word sets FRAMING. With W = 0 a data symbol still takes its first
+word but uses none of its bits.
 
 Special cases:
 
@@ -91,9 +93,13 @@ Special cases:
   next fill opens. Because ``frm_ready`` is decided a cycle ahead, one more
   word may already have been taken after it. That word is kept too, and at
   the next fill both are used in order, under the same rules as words from
-  the pins, before any new grant. At most two words are kept.
-* If a fill closes before the symbol's words are complete, the missing bits
-  are taken as zero, the trellis is still terminated, and the sticky UNDERRUN
+  the pins, before any new grant. At most two words are kept. After a kept
+  sync word, which is a whole symbol, the second kept word waits for the
+  following fill. Kept words stay through a disable and are used at the first
+  fill after the next enable. A core reset discards them.
+* If a fill closes before it has taken the symbol's first word and the
+  further words that its L bits need (at most W - 1), the missing bits are
+  taken as zero, the trellis is still terminated, and the sticky UNDERRUN
   bit is set. A fill that closes with no first word at all gives a data
   symbol of zero bits and sets UNDERRUN.
 
@@ -107,7 +113,8 @@ then 8,192), and symbols follow each other without a gap. The first sample of
 a symbol leaves at most 32 cycles after the boundary that starts its drain,
 which is two periods after the boundary that opened its fill. So the latency
 from a symbol's first framer word to its first sample is at most 53,024
-cycles.
+cycles, for a first word taken in its own fill. A word kept after a
+mid-symbol arrival waits for the next fill.
 
 After the transmitter is disabled, the last symbol is followed by a tail of
 β samples (the windowed suffix of that symbol, see WINDOW) at the same rate,
@@ -122,8 +129,9 @@ Symbol strobe
 ``sym_strobe`` is sampled high after being sampled low. The first event after
 the transmitter is enabled (and while it waits for it) starts the symbol
 timer: the first boundary is 2 cycles after the edge that samples the event.
-Later events are only checked. An event must come exactly 26,496 cycles after
-the previous expected one. An event at any other cycle, or an expected event
+Later events are only checked. Events are checked only while STATUS.RUNNING
+is set. Other events set nothing. An event must come exactly 26,496 cycles
+after the previous expected one. An event at any other cycle, or an expected event
 that does not come, sets the sticky STROBE bit. The timer is never moved by a
 later strobe, so a symbol is never cut short.
 
@@ -171,7 +179,9 @@ CTRL
   before a tone table has been made active since reset (STATUS.TABLE_READY
   clear) is refused: ENABLE stays 0 and the sticky ENABLE_REFUSED bit is set.
   Writing 0 disables the transmitter at the next boundary (or at once while it
-  waits for a strobe). Other bits read as zero.
+  waits for a strobe). Writing 1 while a disable waits for its boundary
+  cancels the disable, and symbols continue without a gap. Other bits read as
+  zero.
 
 STATUS
   Bits 6 to 0 are sticky. Each is set by its event and cleared by writing 1 to
@@ -181,13 +191,15 @@ STATUS
   Bit   Name             Set when
   ====  ===============  ============================================================
   0     STROBE           a strobe event is early, late or missing
-  1     UNDERRUN         a fill closes before its symbol's words are complete
+  1     UNDERRUN         a fill closes before its symbol's first word and the further
+                         words that its L bits need (at most W - 1)
   2     FRAMING          a word is discarded, or a first word arrives mid-symbol
   3     SATURATION       a transform or window result saturates to 16 bits
   4     SHADOW_REFUSED   a shadow table, PAIRS or WORDS write arrives while armed
   5     ENABLE_REFUSED   ENABLE is written 1 before a table is active
   6     SWAP_DONE        an armed swap takes effect
-  8     RUNNING          live: the transmitter sends symbols
+  8     RUNNING          live: from the first boundary after the strobe event to the
+                         boundary at which a disable takes effect
   9     WAITING          live: enabled, waiting for the first strobe event
   10    ARMED            live: a swap is armed
   11    TABLE_READY      live: a tone table has been made active since reset
@@ -196,9 +208,11 @@ STATUS
 SWAP
   Writing 1 to bit 0 arms a bit swap (shadow table, PAIRS and WORDS become
   active, the active ones become the shadow). Writing 0 has no effect. While
-  the transmitter is disabled the swap takes effect at once. While it runs,
-  the swap takes effect at the boundary after the fill of a sync symbol whose
-  sync flag is set, where the swap was armed when that sync word was taken.
+  the transmitter is disabled the swap takes effect at once. While it is
+  enabled, waiting for a strobe event or running, the swap takes effect at the
+  boundary after the fill of a sync symbol whose sync flag is set, where the
+  swap was armed when that sync word was taken. A swap still armed when a
+  disable takes effect is done then.
   The first data symbol after the flagged sync symbol is then mapped with the
   new table, in step with the far end. Reading returns the armed state in
   bit 0.
@@ -268,6 +282,11 @@ request is sampled:
 * The core's two-flop synchronizer takes the request at a rising edge n of
   ``clk``, and the write arms the swap at edge n + 3.
 
+Every register write takes effect at edge n + 3 in the same way. So an event
+at that edge keeps a STATUS bit that the write clears, and a shadow write is
+refused when the swap was armed before that edge. For a kept sync word, S is
+the edge that ends cycle 0 of the fill that uses it.
+
 The crossing path may take up to one ``clk`` period and the first flop of the
 synchronizer may resolve late, so n is the first ``clk`` edge after F or the
 edge after it. Either boundary can therefore result within one ``clk``
@@ -301,15 +320,24 @@ SRAM contents are not changed by a reset.
 * ``rst_n`` alone resets the core: every register above returns to its reset
   value, the transmitter stops, ``frm_ready`` and ``smp_valid`` go low, and
   the sticky and live status bits clear. A register or table write that has
-  started in the core is completed. While the core is in reset the register
-  port holds ``reg_ack`` low and drops a pending request without acknowledging
-  it. A ``reg_req`` that is still high when the register port sees the core
-  leave reset starts a new access, which is acknowledged normally.
+  started in the core is completed. ``reg_ack`` goes low as soon as ``rst_n``
+  falls. While the core is in reset the register port holds ``reg_ack`` low
+  and drops a pending request without acknowledging it. An access counts as
+  acknowledged once ``reg_ack`` has been high at a ``reg_clk`` edge. A
+  ``reg_req`` that is still high when the register port sees the core leave
+  reset starts a new access, which is acknowledged normally, unless
+  ``reg_ack`` had already been high for it. That access is complete, and the
+  host ends it by lowering ``reg_req``. Which tone table is the shadow after a
+  core reset is free. The host therefore loads the whole shadow table, PAIRS
+  and WORDS before the first swap.
 * ``reg_rst_n`` alone resets the register port front end: ``reg_ack`` goes
   low and the transfer in progress is dropped. The core ignores requests
   while the front end is in reset, and the transmitter keeps running with its
   registers unchanged. A cut access is done in full or not at all, and is
-  never acknowledged.
+  never acknowledged. A ``reg_req`` that was high at the last ``reg_clk``
+  edge before ``reg_rst_n`` fell is never acknowledged, and the host must
+  lower it before the next access. A request raised later is served after the
+  reset. Within a ``reg_clk`` cycle of the assertion, either can happen.
 * No port accepts a transfer while the logic behind it is in reset:
   ``frm_ready`` is low while the core is in reset, and ``reg_ack`` stays low
   while either side is in reset. An access raised in the first cycle after a
