@@ -114,9 +114,18 @@ Run                                Caught (30)   Caught (control)  Wall time
 =================================  ============  ================  ===========
 Before the swap window check       27            19 of 20          5 min 52 s
 With the swap window check         27            19 of 20          5 min 44 s
+Register port mend, alone          28            19 of 20          337 s in the check
+Release 1.3 run, stepping A        27            19 of 20          in the sign-off run
 =================================  ============  ================  ===========
 
-Both runs drew the same mutants and left the same four survivors. Two
+On the RTL with the register port's reset mend (commit 3319c9e), sign-off
+1.6d drew the same mutants. Alone (``make mutants NUM_CORES=3``, 337 s in
+the check) it proved mutant 2 equivalent and replaced it: 28 of 30 caught,
+19 of 20 in control logic, survivors 12, 25 and 107. In the release 1.3 run
+of ``make signoff``, on a loaded machine, mutant 2 was not proved and stays a
+survivor: 27 of 30 and 19 of 20, the same four survivors as before.
+
+The first two runs drew the same mutants and left the same four survivors. Two
 control mutants are replaced as proved equivalent in both. Mutant 104
 (``drain_go`` stuck at 1) was caught in the ``saturation`` run both times,
 first as a hang and then as a failure. That run did not change, and the
@@ -124,8 +133,10 @@ difference was not looked into.
 
 Open:
 
-- The four survivors stay survivors in sign-off. The arguments above and the
-  port traces cover the eleven runs of the testbench, and no formal proof of
-  equivalence was run.
+- The four survivors stay survivors in sign-off (mutant 2 only where its
+  proof does not finish). The arguments above and the
+  port traces cover the eleven runs of the testbench. The project ran no
+  formal proof of equivalence; sign-off's own proof settled only mutant 2,
+  and only in the run alone.
 - The hand-made copies follow the mutant descriptions and are not sign-off's
   own mutated netlist.
