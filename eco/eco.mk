@@ -30,6 +30,18 @@ eco-size:
 	done
 	cat $(REPORTS_B)/eco_size_func.rpt $(REPORTS_B)/eco_size_shift.rpt
 
+# CLOCK LEAVES
+# Register clock pins over ECO_CLOCK_SLEW (ns, at typical) are moved to a new leaf buffer in each
+# round (eco/stepping_b.tcl). Empty leaves the clock tree frozen, as stepping B needs. Stepping C's
+# tree keeps the tree builder's long leaves; on the release 1.3 layout one of them ran 950 um from
+# its leaf buffer back to two registers beside the parent's driver, with 213 ps of clock slew at
+# typical against the specification's 150 ps and the latest arrival of the tree (2.986 ns at
+# slow). Stepping D splits its long leaves in its tree step.
+ifeq ($(FLOW_VARIANT),$(VARIANT_C))
+ECO_CLOCK_SLEW = 0.14
+endif
+ECO_CLOCK_SLEW ?=
+
 # ECO
 # The stage reads A's final results and does not build them, so make final comes first. Its stamp
 # hashes those results themselves, and they are copied into B's variant, so that B keeps the
@@ -42,6 +54,7 @@ eco-size:
 ECO_SETTINGS = \
   CORNERS='slow typ fast' \
   HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
   FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8' \
   SKIP_REPORT_METRICS=1
 

@@ -84,6 +84,92 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# CLOCK LEAVES OVER THE SLEW BOUND
+# Set for stepping C alone (ECO_CLOCK_SLEW in eco/eco.mk, in ns at the typical corner).
+# C's tree keeps the tree builder's long leaves, and on a layout where one of them runs far from
+# its registers their clock pins can pass the specification's 150 ps at typical. Each register
+# clock pin over the bound on the routes' extraction leaves its leaf, with the others of that leaf
+# that are over it, for a new sg13g2_buf_8 at their centre on the leaf's parent net. The parent
+# must have a free load (the kit's fanout limit is 8) and its driver must lie nearer to them than
+# the leaf's own, so that their arrival comes from the same level of the tree; otherwise the ECO
+# stops. The three nets are routed again.
+set clock_rerouted {}
+if { [info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) != "" } {
+  set bound $::env(ECO_CLOCK_SLEW)
+  set register_clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if { ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+      dict set register_clock_pins [get_full_name $pin] 1
+    }
+  }
+  set_max_transition $bound [current_design]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -scenes typ -max_count 1000000 -digits 3
+  set text [utl::redirectStringEnd]
+  set_max_transition 0.75 [current_design]
+  set over [dict create]
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name] \
+           && [dict exists $register_clock_pins $name] } {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      dict lappend over [[$iterm getNet] getName] $iterm
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set leaf_buffers 0
+  dict for {leaf_name iterms} $over {
+    set leaf [$block findNet $leaf_name]
+    set leaf_driver [$leaf getFirstOutput]
+    set leaf_input [[$leaf_driver getInst] findITerm A]
+    if { $leaf_input == "NULL" || [$leaf_input getNet] == "NULL" } {
+      utl::error FLW 524 "$leaf_name: clock pins over $bound ns on a net that no buffer drives."
+    }
+    set parent [$leaf_input getNet]
+    set parent_loads 0
+    foreach iterm [$parent getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr parent_loads
+      }
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr { $x + $pin_x / double([llength $iterms]) }]
+      set y [expr { $y + $pin_y / double([llength $iterms]) }]
+    }
+    lassign [$leaf_driver getAvgXY] found leaf_x leaf_y
+    lassign [[$parent getFirstOutput] getAvgXY] found parent_x parent_y
+    set leaf_distance [expr { (abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu) }]
+    set parent_distance [expr { (abs($parent_x - $x) + abs($parent_y - $y)) / double($dbu) }]
+    if { $parent_loads >= 8 || $parent_distance >= $leaf_distance } {
+      utl::error FLW 523 [format "%s: %d clock pins over %.3f ns, and its parent %s has %d loads and a driver %.0f um off (the leaf's %.0f um)." \
+        $leaf_name [llength $iterms] $bound [$parent getName] $parent_loads $parent_distance $leaf_distance]
+    }
+    set name "clock_leaf_eco_[incr leaf_buffers]"
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    $inst setLocation [expr { round($x) }] [expr { round($y) }]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $leaf setDoNotTouch 0
+    $parent setDoNotTouch 0
+    [$inst findITerm A] connect $parent
+    [$inst findITerm X] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach changed_net [list $leaf $parent $net] {
+      $changed_net setDoNotTouch 1
+      lappend clock_rerouted $changed_net
+    }
+    utl::report [format "%s: %d clock pins over %.3f ns moved to %s on %s, %.0f um from its driver (the leaf's %.0f um)." \
+      $leaf_name [llength $iterms] $bound $name [$parent getName] $parent_distance $leaf_distance]
+  }
+  utl::report "$leaf_buffers clock leaf buffers added for pins over $bound ns at typical."
+}
+
 # LONG ROUTED NETS
 # The resizer judges slew on its placement estimate, not on the routes. The buffer or inverter
 # that drives a pin over 0.75 ns on the extracted routes is swapped for the strongest of its kind
@@ -182,9 +268,10 @@ foreach inst [$block getInsts] {
 }
 set changed [lsort -unique $changed]
 
-# Every touched net must be a data net, and every cell on a clock net must be where it was.
+# Every touched net must be a data net, but for the clock nets of the leaf step above, and every
+# cell on a clock net must be where it was.
 foreach net $changed {
-  if { [$net getSigType] == "CLOCK" } {
+  if { [$net getSigType] == "CLOCK" && [lsearch -exact $clock_rerouted $net] < 0 } {
     utl::error FLW 521 "clock net [$net getName] would be routed again."
   }
 }
@@ -194,6 +281,8 @@ foreach inst [concat $clock_cells $clock_sinks] {
     utl::error FLW 522 "[$inst getName] on a clock net was moved or resized."
   }
 }
+
+set changed [lsort -unique [concat $changed $clock_rerouted]]
 
 # CHANGES SINCE STEPPING A
 # Counted against A's final database, without fill, over every round so far. Hold cells are the
