@@ -698,6 +698,13 @@ distribution for power:
   In stepping C this is ``u_bank_1_1``, whose advance goes from 0.345 to
   0.172 ns at slow with ``sg13g2_dlygate4sd2_1``, within the 0.2 ns
   allocation at every corner.
+- In each round of stepping C's hold and transition ECO, on the typical
+  extraction, register clock pins over 140 ps leave their leaf for a new
+  ``sg13g2_buf_8`` at their centre on the leaf's parent net. The parent
+  must have a free load and a driver nearer to them than the leaf buffer,
+  or the ECO stops. C keeps the tree builder's long leaves (see stepping D
+  below), and one of them can run back across a bank to registers beside the
+  parent's driver.
 
 Stepping D keeps stepping C's tree and enforces the 300 um leaf rule. The
 tree builder holds its cluster diameter only across the short side of a
