@@ -370,3 +370,20 @@ gave sign-off's +0.8426 and +1.9544 ns exactly. In both steppings about
 2.64 ns of the 9.435 ns bound is the clock latency at the port's reference
 pin, which OpenSTA still counts on the launch side under
 ``-ignore_clock_latency``; this is the same for C and D and was not changed.
+
+The mended RTL
+--------------
+
+Everything above is on the RTL before the register port's mend (3319c9e).
+The release 1.3 run built D from the mended RTL with the same flow and did
+not close it: setup WNS -0.333 ns after the tree, -1.888 ns after the repair
+at global route (trial 3: -0.217 ns), and -1.475 ns on the routes after
+power recovery had resized 3,972 cells, when the post-route ECO's setup
+repair stopped with GRT-0703. The worst paths run from the sequencer to
+``u_bank_0_0``'s port-B address registers and from the twiddle generator to
+``u_butterfly_2``, across the bank rows, and one of them is repeated by an
+``sg13g2_dlygate4sd3_1`` with 2.05 ns of delay. Power recovery while the WNS
+is negative and delay cells as repeaters are the flow faults that the
+reports show; neither is mended, and D was not laid out again (run record
+"Releases and runs of record", release 1.3).
+

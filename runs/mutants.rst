@@ -116,6 +116,7 @@ Before the swap window check       27            19 of 20          5 min 52 s
 With the swap window check         27            19 of 20          5 min 44 s
 Register port mend, alone          28            19 of 20          337 s in the check
 Release 1.3 run, stepping A        27            19 of 20          in the sign-off run
+Release 1.3, stepping C at 40f139e 28            19 of 20          in the sign-off run
 =================================  ============  ================  ===========
 
 On the RTL with the register port's reset mend (commit 3319c9e), sign-off
@@ -123,7 +124,8 @@ On the RTL with the register port's reset mend (commit 3319c9e), sign-off
 the check) it proved mutant 2 equivalent and replaced it: 28 of 30 caught,
 19 of 20 in control logic, survivors 12, 25 and 107. In the release 1.3 run
 of ``make signoff``, on a loaded machine, mutant 2 was not proved and stays a
-survivor: 27 of 30 and 19 of 20, the same four survivors as before.
+survivor: 27 of 30 and 19 of 20, the same four survivors as before (A and
+B). C's sign-off run at 40f139e proved mutant 2 again: 28 of 30.
 
 The first two runs drew the same mutants and left the same four survivors. Two
 control mutants are replaced as proved equivalent in both. Mutant 104
@@ -134,9 +136,9 @@ difference was not looked into.
 Open:
 
 - The four survivors stay survivors in sign-off (mutant 2 only where its
-  proof does not finish). The arguments above and the
+  proof does not finish, as in A's and B's release 1.3 runs). The arguments above and the
   port traces cover the eleven runs of the testbench. The project ran no
   formal proof of equivalence; sign-off's own proof settled only mutant 2,
-  and only in the run alone.
+  in the run alone and in C's sign-off run.
 - The hand-made copies follow the mutant descriptions and are not sign-off's
   own mutated netlist.

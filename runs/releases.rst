@@ -2,7 +2,8 @@ Releases and runs of record
 ===========================
 
 Release 1.0 of ``dmt_tx`` holds steppings A and B, release 1.1 adds
-stepping C, and release 1.1.1 changes only how the own check
+stepping C, release 1.2 stepping D, and release 1.3 lays A, B and C out
+again on the mended register port. Release 1.1.1 changes only how the own check
 ``clock_tree`` judges the tree. Release 1.2 adds stepping D.
 This note gives how each release was built and judged, the runs that the
 README's figures come from, and the commits since the last fresh-clone run
@@ -232,6 +233,108 @@ an input of D's tree-step stamp. A build at a later commit therefore runs D
 again from the tree step; the target adds no step to the build. The other
 commits change documents, records, ``signoff/pending``'s reason text and
 ``scripts/clock_leaf_report.tcl``, which no build step reads.
+
+Release 1.3: the register port's reset mend
+-------------------------------------------
+
+The mend of the register port (commit 3319c9e) changes the RTL: the core
+reset reaches the front end's acknowledge asynchronously, and a request
+counts as acknowledged only once ``reg_ack`` has been high at a ``reg_clk``
+edge. The locked testbench's reset run fails on the previous RTL (12
+misses) and passes on this one. Every stepping therefore had to be laid out
+again. The machine of the earlier releases was replaced, so no database of
+release 1.2 was left to make an ECO on.
+
+The run
+~~~~~~~
+
+One ``make signoff`` in a fresh clone of 3319c9e, with ``build/`` linked
+outside the checkout and the thread plan of release 1.2, started at 14:36.
+
+=====================  ==============  =========================================
+Part                   Ended after     Result
+=====================  ==============  =========================================
+A's placement          10 min
+A to GDS               71 min
+C to GDS               80 min
+B's ECO                121 min         9 cells moved (limit 3,104), 87 added,
+                                       39 resized
+C's ECO                136 min
+D                      192 min         stopped in its post-route ECO (GRT-0703)
+Sign-off of A          104 min         SIGNOFF PASS, 29 passed
+Sign-off of B          159 min         SIGNOFF PASS, 30 passed
+A's own checks         166 min         all pass (idle power last)
+Sign-off of C          186 min         SIGNOFF FAIL, 29 passed: clock slew
+                                       213 ps at typical on two pins
+B's own checks         200 min         all pass
+=====================  ==============  =========================================
+
+Every own check passed on A and B: scan shift, four-state reset,
+floorplan, clock tree at three corners, idle power, and B's supply-wire
+comparison. C's own checks passed up to the clock tree; its idle-power and
+supply checks, and the run itself, were stopped at 206 minutes, once C's
+layout was to be changed.
+
+Stepping C: one long clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C's tree keeps the tree builder's long leaves. On this layout the leaf
+``clknet_leaf_23_clk_buffer_1_north_net`` (an ``sg13g2_buf_16`` at x = 1,435
+um) ran 950 um east to ``u_bank_1_2.rdata[7]`` and ``[11]``, which sit 50 um
+from the leaf's parent driver. Their clock pins had 213 ps at typical and
+the tree's latest arrival, 2.986 ns at slow against the 3.0 ns limit. In
+each round of C's ECO, register clock pins over 140 ps at typical on the
+extraction now leave their leaf for a new ``sg13g2_buf_8`` on the parent net
+(commit 40f139e, ``eco/stepping_b.tcl`` with ``ECO_CLOCK_SLEW`` set for C in
+``eco/eco.mk``). Round 1 moved the two registers to ``clock_leaf_eco_1``, and
+round 2 found no pin over the bound.
+
+The ECO ran again from C's final database in a clone of 40f139e that shares
+the release clone's build folder (``make stepping-c``, which reran only the
+ECO, 39 minutes on six threads), and C was judged there
+(``make FLOW_VARIANT=base_c signoff-stepping-c-judge``): SIGNOFF PASS for ``dmt_tx-c`` (30 passed).
+
+Stepping D: no closed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D's layout of the mended RTL does not close. After the tree its setup was
+-0.333 ns at slow on placement estimates (C: +0.131 ns). At global route the
+repair left -1.888 ns (TNS -21.8 ns, 19 endpoints), against -0.217 ns in
+release 1.2's trial 3. The power recovery that follows kept that WNS but
+resized 3,972 cells, so on the routes' extraction 43 endpoints missed, the
+worst by 1.475 ns (TNS -91.5 ns). The post-route ECO's setup repair then
+stopped with GRT-0703 on its first move, and D's build failed.
+
+The worst paths are long wires across D's stacked bank rows: from the
+sequencer's ``buffer_role`` to ``u_bank_0_0.b_addr_q`` (a 0.15 pF net on an
+``sg13g2_buf_1``, and an ``sg13g2_dlygate4sd3_1`` used as a repeater with
+2.05 ns of delay), and the twiddle generator to ``u_butterfly_2.cross_low``.
+Two flow faults are plain from the reports: power recovery must not run
+while the estimate's setup WNS is negative, and the repair must not use
+delay cells as repeaters. Neither was changed, and D was not laid out again:
+a run from the tree step takes about three hours on D's four threads, which
+this session could not give, and would still leave the placement's -0.33
+ns. D's figures in the README are release 1.2's, on the RTL before the
+mend, and are not of the current RTL.
+
+Other checks
+~~~~~~~~~~~~
+
+- Alone, ``make bench`` passes 15 of 15 runs on the mended RTL, and the
+  gate-level runs on A's synthesised netlist pass every test from three
+  random starts and from all ones (``signoff run --only gatesim`` in the
+  release clone before placement ended; the final netlist was then judged
+  in the sign-off runs).
+- ``make mutants`` alone: 28 of 30 and 19 of 20 (run record "Mutant
+  survivors"); coverage 100% of lines and 99.56% of branches, and the three
+  deliberate faults fail as planned.
+- The register port's unit bench (``tests/unit/dmt_regs``) passes seeds 1
+  to 5, 6,690 reset trials each, and gives 3,015 failures on the previous
+  RTL.
+- ``.ci/run`` passed at 6ca0755 in a clean clone with an empty HOME in
+  19.3 minutes, at low priority beside C's ECO and sign-off.
+- Not run on the release 1.3 layouts: ``make release``, ``make handoff``,
+  the Liberty 0.1.4 comparison and the kit's extra DRC rules.
 
 Release 1.1.1
 -------------
@@ -487,5 +590,6 @@ Documents and RTL
 -----------------
 
 The specification, the interface note, the design review (DR-1 to DR-30)
-and the reference model are closed items. The RTL was frozen at commit 332a9fe
-and has not changed since.
+and the reference model are closed items. The RTL was frozen at commit
+332a9fe. It changed once since, at 3319c9e, for the register port's
+acknowledge in a core reset, which the locked testbench's reset run failed.

@@ -379,6 +379,51 @@ records named in the last column give the report lines.
      - clean
      - 946,137
      - Stepping D: area derivative
+   * - stepping A, release 1.3 run, fresh clone of 3319c9e
+     - sign-off (SIGNOFF PASS)
+     - +0.575 (shift +1.997)
+     - 0.00
+     - +0.062 at fast
+     - not read
+     - clean
+     - 980,672
+     - Releases and runs of record
+   * - stepping B, release 1.3 run
+     - sign-off (SIGNOFF PASS)
+     - +0.579 (shift +2.009)
+     - 0.00
+     - +0.042 at fast with 60 ps
+     - not read
+     - clean
+     - 982,695
+     - Releases and runs of record
+   * - stepping C, release 1.3 run
+     - sign-off (SIGNOFF FAIL, clock slew 213 ps at typical)
+     - +0.644 (ECO extraction)
+     - 0.00
+     - +0.056 at fast with 60 ps
+     - not read
+     - clean
+     - 947,028
+     - Releases and runs of record
+   * - stepping C, ECO again at 40f139e (leaf move), same build
+     - sign-off (SIGNOFF PASS)
+     - +0.644 (shift +1.897)
+     - 0.00
+     - +0.056 at fast with 60 ps
+     - not read
+     - clean
+     - 947,066
+     - Releases and runs of record
+   * - stepping D, release 1.3 run
+     - post-route ECO, stopped (GRT-0703)
+     - -1.888 at global route, -1.475 on the routes
+     - -21.8, -91.5
+     - -0.009 at fast on the routes
+     - 0 at global route
+     - not run
+     - not read
+     - Releases and runs of record
 
 The overflow column is the global route of the placed design, run as an
 estimate, except for the clock tree runs, whose global route is a stage of

@@ -13,87 +13,93 @@ instances. There are four steppings:
 - B, a hold and transition ECO on A (60 ps of hold uncertainty, 0.75 ns
   transition limit, release 1.0)
 - C, a full-layer power revision with B's settings (release 1.1)
-- D, an area derivative of C on a die of 6.99 mm2 (release 1.2): every
-  check passes but its standard-cell power goal (43.084 mW against C's
-  41.26 mW), which is listed in `signoff/pending`, so D is SIGNOFF OPEN and
-  not signed off
+- D, an area derivative of C on a die of 6.99 mm2 (release 1.2)
+
+Release 1.3 mends the register port (reg_ack is low at every reg_clk edge
+of a core reset, and a request whose acknowledge the reset cut is served
+again), which changed the RTL at 3319c9e. A, B and C are laid out again on
+it and signed off: SIGNOFF PASS for all three. **D is open:** its layout of
+the mended RTL misses setup by 1.9 ns at global route, and its build stops in
+the post-route ECO (GRT-0703), so D has no layout of the current RTL. Its
+figures below are release 1.2's, on the RTL before the mend.
 
 The DMT transmitter specification, the interface note, the integration note
 and the design review are in `doc/`.
 
-![Routed layout of stepping C: SRAMs and signal routing](runs/layout_c.png)
+![Routed layout of stepping C, release 1.3: SRAMs and signal routing](runs/layout_c.png)
 
 ## Targets and results
 
-Figures are at slow (1.08 V, 125 C, 5% OCV) unless stated. A's and B's
-come from the release 1.0 run (66bdea6) and are repeated exactly by the
-release 1.1 run (40513bf), which gives C's. The release 1.2 run (R: one
-`make signoff` in a fresh clone of d4f5cc1, 3 h 49 min) repeats A's, B's
-and C's final DEFs byte for byte and gives D's. Tags name the other runs.
+Figures are at slow (1.08 V, 125 C, 5% OCV) unless stated. A's, B's and C's
+come from the release 1.3 run (R3: one `make signoff` in a fresh clone of
+3319c9e; C's ECO and sign-off again in a clone of 40f139e on the same build,
+after C's clock slew failed). D's come from the release 1.2 run (R2: fresh
+clone of d4f5cc1) on the RTL before the mend. Tags name the runs.
 
-| Target | Limit | A | B | C | D | Other run |
-|---|---|---|---|---|---|---|
-| Setup WNS at 105.984 MHz | 9.435 ns | +0.098 ns func, +1.997 ns shift | +0.122, +1.999 ns | +0.151, +1.954 ns | +0.260, +1.006 ns | D: R |
-| Hold WNS, slow / typical / fast | A 40 ps, B 60 ps of uncertainty | +0.195 / +0.123 / +0.069 ns | +0.181 / +0.106 / +0.049 ns with 60 ps | +0.162 / +0.081 / +0.037 ns with 60 ps; Liberty 0.1.4: +0.135 / +0.062 / +0.019 ns | +0.097 / +0.057 / +0.032 ns with 60 ps; Liberty 0.1.4: +0.068 / +0.034 / +0.012 ns | C, 0.1.4: H D: R, 0.1.4: L |
-| Hold endpoints under 20 ps | sized for B | none at any corner (+0.049 ns at fast with 60 ps) | | none at any corner (+0.037 ns at fast with 60 ps) | none at any corner (+0.032 ns at fast with 60 ps) | A: E D: R |
-| Max data transition | A 1.0 ns, B 0.75 ns | 0.906 ns | 0.647 ns, 0.475 ns at typical | 0.692 ns, 0.552 ns at typical | 0.658 ns, 0.539 ns at typical | D: R |
-| Capacitance | Liberty limits, SRAM outputs 64 fF | met | met | met | met | |
-| Clock slew at typical | 150 ps | 103.8 ps | 99.9 ps | 147.9 ps | 85.9 ps (303.9 ps before the leaf split) | D: R |
-| Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | met, port registers within 0.147 ns of the mean arrival | within 0.148 ns | within 0.081 ns | met, within 0.121 ns | D: R |
-| Clock insertion, skew over all sinks | 3.0 ns, 0.6 ns at every corner | pass: 2.807 / 0.411 ns at slow (register spread 11 ps over the 0.4 ns allocation, every SRAM within 0.132 ns), 1.814 / 0.270 typical, 1.285 / 0.217 fast | pass: 2.807 / 0.411 ns at slow (spread 11 ps over the allocation, tree frozen), 1.811 / 0.267 typical, 1.283 / 0.215 fast | pass: 2.911 / 0.357 ns at slow (largest macro advance 0.172 ns, `u_bank_1_1`), 1.899 / 0.278 typical, 1.319 / 0.219 fast | pass: 2.716 / 0.246 ns at slow (every SRAM within 0.086 ns, no leaf over 300 um), 1.768 / 0.203 typical, 1.227 / 0.159 fast | J D: R |
-| Hold-cell area | 10% of cell area | 4.44% (2,668 cells, 43,437 um2) | 4.44%, ECO added 1 hold cell (16.3 um2, 0.002%) | 4.71%, ECO added 17 hold cells (277.6 um2) | 5.27% | D: R |
-| Moved cells | B: 5% of A's 62,087 | | 13 moved, 81 added, 35 resized (limit 3,104) | not limited | not limited | |
-| Idle power | 15% of full-load standard-cell power | 8.60% (4.333 of 50.395 mW) | 8.60% (4.332 of 50.389 mW) | 7.62% (3.159 of 41.487 mW) | 7.23% (3.131 of 43.327 mW) | D: R |
-| Power at full load (three symbols after the first sample), typical | C: standard cells 42.56 mW | 71.586 mW: standard cells 50.079 (clock 22.641, sequential 16.508, combinational 10.930), SRAMs 21.507 | 71.581 mW: 50.074 (22.636, 16.500, 10.938), SRAMs 21.507 | 62.768 mW: 41.261 (13.901, 16.453, 10.908), SRAMs 21.507, 17.6% under B | 64.588 mW: **standard cells 43.084 (goal 41.26, open)** | A, B: P D: R |
-| Static IR drop at full load | 2% per rail | 0.101% (1.207 mV), at assumed TopMetal2 crossings | 0.101% (1.207 mV) | 0.094% (1.133 mV) | 0.089% (1.07 mV, VSS) | A, B: P D: R |
-| Outline, utilization | die 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 53.01% at floorplan, 57.5% final | frozen, 57.6% | frozen against B, 57.1% | 3,336.48 x 2,094.12 um (6.99 mm2, 1.593:1), 65.24% at floorplan | D: R |
-| DRC, LVS, antennas | clean | clean, 0 markers | clean, 0 markers | clean, 0 markers | clean, 0 markers | D: R |
-| Kit's extra DRC rules | clean | 0 markers | 0 markers | 0 markers, 862 rules | 0 markers (`make drc-extra-d` on the release 1.2 layout, 2,475 s on three threads) | X |
-| Placed instances | about 58,000, bar 116,000 | 62,087 | 62,199 | 61,642 | 62,069 instances other than fill | D: R |
-| Symbol period, samples, latency | 26,496 cycles, 8,832, 53,024 cycles | 26,496, 8,832, 53,002 | same RTL | same RTL | same RTL | |
-| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | same RTL | same RTL | same RTL | |
-| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | same RTL | same RTL | same RTL | |
+| Target | Limit | A (R3) | B (R3) | C (R3) | D (R2, RTL before the mend) |
+|---|---|---|---|---|---|
+| Setup WNS at 105.984 MHz | 9.435 ns | +0.575 ns func, +1.997 ns shift | +0.579, +2.009 ns | +0.644, +1.897 ns | +0.260, +1.006 ns |
+| Hold WNS, slow / typical / fast | A 40 ps, B to D 60 ps of uncertainty | +0.140 / +0.092 / +0.062 ns | +0.120 / +0.072 / +0.042 ns | +0.163 / +0.093 / +0.056 ns | +0.097 / +0.057 / +0.032 ns; Liberty 0.1.4: +0.068 / +0.034 / +0.012 ns (L) |
+| Max data transition | A 1.0 ns, B to D 0.75 ns | 0.919 ns, 0.761 ns at typical | 0.669 ns, 0.533 ns at typical | 0.650 ns, 0.511 ns at typical | 0.658 ns, 0.539 ns at typical |
+| Capacitance | Liberty limits, SRAM outputs 64 fF | met | met | met | met |
+| Clock slew at typical | 150 ps | 99.0 ps | 99.0 ps | 128.8 ps (213 ps before the ECO moved one leaf's two far registers) | 85.9 ps |
+| Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | met, port registers within 0.133 ns of the mean arrival | within 0.136 ns | within 0.107 ns | within 0.121 ns |
+| Clock insertion / skew over all sinks, slow, typical, fast | 3.0 ns, 0.6 ns at every corner | 2.846 / 0.446, 1.857 / 0.309, 1.311 / 0.242 ns (largest SRAM advance 0.136 ns) | 2.843 / 0.446, 1.854 / 0.309, 1.309 / 0.240 ns | 2.852 / 0.332, 1.885 / 0.270, 1.328 / 0.217 ns (largest SRAM advance 0.186 ns) | 2.716 / 0.246, 1.768 / 0.203, 1.227 / 0.159 ns, no leaf over 300 um |
+| Hold-cell area | 10% of cell area | 4.47% (2,690 cells, 43,796 um2) | 4.46% | 4.64% (2,699 cells, 43,943 um2) | 5.27% |
+| Moved cells | B: 5% of A's 62,087 | | 9 moved, 87 added, 39 resized (limit 3,104) | not limited | not limited |
+| Idle power | 15% of full-load standard-cell power | 8.82% (4.453 of 50.478 mW) | 8.83% (4.453 of 50.458 mW) | @C_IDLE@ | 7.23% (3.131 of 43.327 mW) |
+| Power at full load (three symbols after the first sample), typical | C: standard cells 42.56 mW; D: C's 41.26 mW | 71.661 mW: standard cells 50.155 (clock 22.321, sequential 16.536, combinational 11.298), SRAMs 21.506 | 71.641 mW: 50.134 (22.305, 16.528, 11.302) | 63.252 mW: standard cells 41.745 (13.977, 16.483, 11.285), SRAMs 21.506 | 64.588 mW: **standard cells 43.084 (goal open)** |
+| Static IR drop at full load | 2% per rail | 0.089% (1.065 mV), at assumed TopMetal2 crossings | 0.089% (1.065 mV) | 0.089% (1.071 mV) | 0.089% (1.07 mV) |
+| Outline, utilization | die 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 57.58% final | same outline, 57.60% | same outline, 57.18% | 3,336.48 x 2,094.12 um (6.99 mm2), 65.24% at floorplan |
+| DRC, LVS, antennas | clean | clean, 0 markers | clean | clean | clean |
+| Kit's extra DRC rules | clean | not run on R3 | not run on R3 | not run on R3 | 0 markers (X) |
+| Placed instances | about 58,000, bar 116,000 | 62,446 | 62,537 | 61,941 | 62,069 other than fill |
+| Symbol period, samples, latency | 26,496 cycles, 8,832, 53,024 cycles | 26,496, 8,832, 53,002 | same RTL | same RTL | RTL before the mend |
+| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | 90%, 95% | 93.3% (28 of 30, mutant 2 proved equivalent in this run), 95% | |
+| RTL coverage | 90% lines and branches | 100% lines, 99.56% branches | same | same | |
 
-- T: own check `clock_tree` at slow on sign-off's scaling, 7d9b263, release 1.1 clone
-- L: `make handoff-liberty-revision HANDOFF_REVISIONS=D` in the release 1.2 clone after `make handoff` (HANDOFF CHECK PASS for A, B, C and D there)
-- R: release 1.2 run, `make signoff` in a fresh clone of d4f5cc1 (3 h 49 min, exit 0): SIGNOFF PASS for `dmt_tx` (29 passed), `dmt_tx-b` (30) and `dmt_tx-c` (30), SIGNOFF OPEN for `dmt_tx-d` (29 passed, the power goal open as listed); every own check passes on all four
-- J: judging half of `make signoff` at 0ba6bde on the release 1.1 databases (release 1.1 clone): SIGNOFF PASS for all three, every own check passes, 93 minutes
-- K: `make clock-tree-corners` at 69cafe6, release 1.0 databases
-- H: `make handoff-liberty-revision`, `make clock-tree-corners`, 40513bf, working build (C's DEF equals the release 1.1 run's)
-- P: `signoff run --record` at 488ff65, release 1.0 databases
-- E: `make eco-size` on closure pass 5
-- X: layouts equal to the release runs' (C: `make drc-extra-c` at 25b1d6f); D: `make drc-extra-d` in the release 1.2 clone after the run
+- R3: release 1.3 run, `make signoff` in a fresh clone of 3319c9e on the thread plan of release 1.2; SIGNOFF PASS for `dmt_tx` (29 passed) and `dmt_tx-b` (30), every own check passes on both. C failed there on clock slew alone; after its ECO moved the two registers of one long leaf (40f139e), `make FLOW_VARIANT=base_c signoff-stepping-c-judge` gave SIGNOFF PASS for `dmt_tx-c` (30 passed). D's build failed.
+- R2: release 1.2 run, `make signoff` in a fresh clone of d4f5cc1: SIGNOFF OPEN for `dmt_tx-d` (29 passed, its power goal open as listed).
+- L: `make handoff-liberty-revision HANDOFF_REVISIONS=D` in the release 1.2 clone.
+- X: `make drc-extra-d` on D's release 1.2 layout.
 
-Since release 1.1.1 (0ba6bde) the own check `clock_tree` passes or fails
-on the specification's targets only, each corner extracted at sign-off's
-scaling in a session of its own. Register spread and macro advance are the
-tree builder's allocation of the skew, printed and marked where over. A's
-and B's `clock_tree` rows in `signoff/pending` are removed.
+Hand-off views, `make release`, the Liberty 0.1.4 comparison and the kit's
+extra DRC rules were not run on the release 1.3 layouts.
 
 ## Open items
 
-- Stepping D misses its standard-cell power goal: 43.084 mW at full load
-  against C's 41.26 mW, listed in `signoff/pending`. Three attempts at the
-  causes (power recovery on slack, Metal2 tracks for the long vertical
-  wires, smaller leaf buffers) gained about as much as the split of long
-  clock leaves cost (run record "Stepping D: area derivative").
-- The tree builder holds its cluster diameter only across the short side of
-  a tap's sink box. D's tree step splits every leaf over 300 um after it;
-  A's, B's and C's trees keep their long leaves, which stay under the slew
-  limit.
-- DR-41 stays open for A's, B's and C's flows, which stay as released (two
-  extractions with several corners in one session, read only by the ECOs'
-  hold repair). D's flow extracts one corner a session.
+- **Stepping D has no layout of the current RTL.** Its build from the mended
+  RTL reached setup WNS -0.333 ns after the tree and -1.888 ns at global
+  route (release 1.2: -0.217 ns). The following power recovery spread the
+  miss to 43 endpoints (-1.475 ns on the routes), and the post-route ECO
+  stopped with GRT-0703. The worst paths are long wires across D's bank
+  rows, one of them repeated by a delay cell. Two flow faults are known and
+  not yet mended: power recovery runs with a negative WNS, and repair uses
+  delay cells as repeaters. A later `make signoff` fails on D's build until
+  they are. D's release 1.2 layout holds the register port defect.
+- D's standard-cell power goal (43.084 mW against C's 41.26 mW in release
+  1.2) stays listed in `signoff/pending`.
+- A request is counted as acknowledged from `reg_ack` as sampled at a
+  `reg_clk` edge. When `rst_n` falls inside that edge's setup and hold
+  window, the host and the port can decide differently; if the port counts
+  it and the host does not, the host waits with `reg_req` high. This is the
+  window of any asynchronous reset and is not closed by the design.
+- A's, B's and C's trees keep the tree builder's long leaves; C's ECO moves
+  registers whose clock pins pass 140 ps at typical. D's tree step splits
+  every leaf over 300 um.
+- DR-41 stays open for A's, B's and C's flows (two extractions with several
+  corners in one session, read only by the ECOs' hold repair).
 - Idle power is from zero-delay simulation, so glitches are not counted.
-- Four surviving mutants are argued equivalent, not proved.
+- Four surviving mutants are argued equivalent, not proved (sign-off's own
+  proof settled mutant 2 in C's run and in a run alone, not in A's or B's).
 - B holds its 0.75 ns transition limit through its SDC only.
-- Liberty 0.1.4 gives 18 to 63 ps less slack than the 0.1.3 in use.
 - The tree check takes no common-path credit.
 - B's ECO may buffer a net on its estimate before the routed-wire split.
 - A host chosen by its estimated arrival, as the review of D's split
   proposed (DR-46), was not written.
 
-Each item is set out in `runs/releases.rst` or, for D, in the run record "Stepping D: area derivative" (`runs/area_d.rst`).
+Each item is set out in `runs/releases.rst` or, for D, in the run record
+"Stepping D: area derivative" (`runs/area_d.rst`).
 
 ## Build and test
 
@@ -117,9 +123,9 @@ through global placement for A and D with their checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies, floorplan and scan rules, D's leaf rule on a bad input), and
 `signoff run --early` on both placed databases. The parts run in five lanes
-side by side, 15 threads at CI's `NUM_CORES=4`. `.ci/run` passed at d551f12
-in a clean clone with an empty HOME in 15.1 minutes (903 s), with no other
-long run on the machine.
+side by side, 15 threads at CI's `NUM_CORES=4`. `.ci/run` passed at 6ca0755
+in a clean clone with an empty HOME in 19.3 minutes, at low priority beside
+C's ECO and sign-off (15.1 minutes at d551f12 with no other long run).
 
 ### Build, sign-off and hand-off
 
@@ -129,10 +135,10 @@ long run on the machine.
   then B by its ECO.
 - `make signoff` builds all four steppings and judges each as its build
   ends, with the own checks. It fails on a miss that `signoff/pending` does
-  not list, or on a listed check that passes.
-- `make release` runs all four under the release bars. In the release 1.2
-  clone A, B and C pass; D fails only on its open power goal (a rerun of
-  D alone, after its first run beside C failed for a full disk).
+  not list, or on a listed check that passes. At this commit it fails on
+  D's build (see Open items).
+- `make release` runs all four under the release bars. It was last run in
+  the release 1.2 clone, on the RTL before the mend.
 - `make handoff` writes the hand-off views of every stepping built.
 
 The release history, the runs of record with their commits and run times,
