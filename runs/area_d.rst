@@ -382,7 +382,10 @@ power recovery had resized 3,972 cells, when the post-route ECO's setup
 repair stopped with GRT-0703. The worst paths run from the sequencer to
 ``u_bank_0_0``'s port-B address registers and from the twiddle generator to
 ``u_butterfly_2``, across the bank rows, and one of them is repeated by an
-``sg13g2_dlygate4sd3_1`` with 2.05 ns of delay. Power recovery while the WNS
+``sg13g2_dlygate4sd3_1`` with 2.05 ns of delay. That repeater was an
+``sg13g2_buf_8`` after placement and the tree; the global-route stage made it
+a delay cell, and raised the design's delay cells not named as hold cells
+from 1,342 to 1,944. Power recovery while the WNS
 is negative and delay cells as repeaters are the flow faults that the
 reports show; neither is mended, and D was not laid out again (run record
 "Releases and runs of record", release 1.3).

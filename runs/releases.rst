@@ -308,7 +308,8 @@ stopped with GRT-0703 on its first move, and D's build failed.
 The worst paths are long wires across D's stacked bank rows: from the
 sequencer's ``buffer_role`` to ``u_bank_0_0.b_addr_q`` (a 0.15 pF net on an
 ``sg13g2_buf_1``, and an ``sg13g2_dlygate4sd3_1`` used as a repeater with
-2.05 ns of delay), and the twiddle generator to ``u_butterfly_2.cross_low``.
+2.05 ns of delay, an ``sg13g2_buf_8`` up to the tree that the global-route
+stage's resizing turned into a delay cell), and the twiddle generator to ``u_butterfly_2.cross_low``.
 Two flow faults are plain from the reports: power recovery must not run
 while the estimate's setup WNS is negative, and the repair must not use
 delay cells as repeaters. Neither was changed, and D was not laid out again:
