@@ -337,6 +337,18 @@ Other checks
 - Not run on the release 1.3 layouts: ``make release``, ``make handoff``,
   the Liberty 0.1.4 comparison and the kit's extra DRC rules.
 
+Commits since the release 1.3 run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the commits after 3319c9e, only 40f139e changes a file that a build step
+reads: ``eco/eco.mk`` and ``eco/stepping_b.tcl``, inputs of every ECO's
+stamp. A later build therefore runs B's, C's and D's ECOs again. With
+``ECO_CLOCK_SLEW`` empty, as for B and D, the round is the one that made
+B's release 1.3 layout; that B repeats byte for byte was not run. C's
+figures above come from the ECO at 40f139e. The other commits change
+documents, records, pictures, ``runs/signoff.csv`` (the record check's
+reference) and the unit bench in ``tests/unit``, which no make target runs.
+
 Release 1.1.1
 -------------
 
