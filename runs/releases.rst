@@ -292,7 +292,12 @@ round 2 found no pin over the bound.
 The ECO ran again from C's final database in a clone of 40f139e that shares
 the release clone's build folder (``make stepping-c``, which reran only the
 ECO, 39 minutes on six threads), and C was judged there
-(``make FLOW_VARIANT=base_c signoff-stepping-c-judge``): SIGNOFF PASS for ``dmt_tx-c`` (30 passed).
+(``make FLOW_VARIANT=base_c signoff-stepping-c-judge``, 52 minutes): SIGNOFF
+PASS for ``dmt_tx-c`` (30 passed), with clock slew 128.8 ps at typical,
+setup +0.644 ns and standard cells 41.745 mW (goal 42.56 mW). Every own
+check passes: scan shift, four-state reset, floorplan, clock tree at three
+corners (2.852 / 0.332 ns at slow), idle power (7.74%) and the supply-wire
+comparison.
 
 Stepping D: no closed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

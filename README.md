@@ -47,7 +47,7 @@ clone of d4f5cc1) on the RTL before the mend. Tags name the runs.
 | Clock insertion / skew over all sinks, slow, typical, fast | 3.0 ns, 0.6 ns at every corner | 2.846 / 0.446, 1.857 / 0.309, 1.311 / 0.242 ns (largest SRAM advance 0.136 ns) | 2.843 / 0.446, 1.854 / 0.309, 1.309 / 0.240 ns | 2.852 / 0.332, 1.885 / 0.270, 1.328 / 0.217 ns (largest SRAM advance 0.186 ns) | 2.716 / 0.246, 1.768 / 0.203, 1.227 / 0.159 ns, no leaf over 300 um |
 | Hold-cell area | 10% of cell area | 4.47% (2,690 cells, 43,796 um2) | 4.46% | 4.64% (2,699 cells, 43,943 um2) | 5.27% |
 | Moved cells | B: 5% of A's 62,087 | | 9 moved, 87 added, 39 resized (limit 3,104) | not limited | not limited |
-| Idle power | 15% of full-load standard-cell power | 8.82% (4.453 of 50.478 mW) | 8.83% (4.453 of 50.458 mW) | @C_IDLE@ | 7.23% (3.131 of 43.327 mW) |
+| Idle power | 15% of full-load standard-cell power | 8.82% (4.453 of 50.478 mW) | 8.83% (4.453 of 50.458 mW) | 7.74% (3.248 of 41.984 mW) | 7.23% (3.131 of 43.327 mW) |
 | Power at full load (three symbols after the first sample), typical | C: standard cells 42.56 mW; D: C's 41.26 mW | 71.661 mW: standard cells 50.155 (clock 22.321, sequential 16.536, combinational 11.298), SRAMs 21.506 | 71.641 mW: 50.134 (22.305, 16.528, 11.302) | 63.252 mW: standard cells 41.745 (13.977, 16.483, 11.285), SRAMs 21.506 | 64.588 mW: **standard cells 43.084 (goal open)** |
 | Static IR drop at full load | 2% per rail | 0.089% (1.065 mV), at assumed TopMetal2 crossings | 0.089% (1.065 mV) | 0.089% (1.071 mV) | 0.089% (1.07 mV) |
 | Outline, utilization | die 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 57.58% final | same outline, 57.60% | same outline, 57.18% | 3,336.48 x 2,094.12 um (6.99 mm2), 65.24% at floorplan |
