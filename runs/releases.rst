@@ -339,8 +339,11 @@ Other checks
   RTL.
 - ``.ci/run`` passed at 6ca0755 in a clean clone with an empty HOME in
   19.3 minutes, at low priority beside C's ECO and sign-off.
-- Not run on the release 1.3 layouts: ``make release``, ``make handoff``,
-  the Liberty 0.1.4 comparison and the kit's extra DRC rules.
+- ``make -j6 handoff`` in the clone of 40f139e wrote and read back the
+  views of A, B and C (HANDOFF CHECK PASS for each, 5.6 minutes); D has no
+  final database and is left out.
+- Not run on the release 1.3 layouts: ``make release``, the Liberty 0.1.4
+  comparison and the kit's extra DRC rules.
 
 Commits since the release 1.3 run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -63,7 +63,9 @@ clone of d4f5cc1) on the RTL before the mend. Tags name the runs.
 - L: `make handoff-liberty-revision HANDOFF_REVISIONS=D` in the release 1.2 clone.
 - X: `make drc-extra-d` on D's release 1.2 layout.
 
-Hand-off views, `make release`, the Liberty 0.1.4 comparison and the kit's
+`make handoff` wrote and read back the views of A, B and C from the
+release 1.3 databases (clone of 40f139e, HANDOFF CHECK PASS for all three,
+5.6 minutes). `make release`, the Liberty 0.1.4 comparison and the kit's
 extra DRC rules were not run on the release 1.3 layouts.
 
 ## Open items
