@@ -282,10 +282,46 @@ request is sampled:
 * The core's two-flop synchronizer takes the request at a rising edge n of
   ``clk``, and the write arms the swap at edge n + 3.
 
-Every register write takes effect at edge n + 3 in the same way. So an event
-at that edge keeps a STATUS bit that the write clears, and a shadow write is
-refused when the swap was armed before that edge. For a kept sync word, S is
-the edge that ends cycle 0 of the fill that uses it.
+Every register write takes effect at edge n + 3 in the same way. A STATUS
+bit is set at the edge at which its event counts (table below). A write that
+clears the bit leaves it set when the event counts at edge n + 3 or later,
+and clears it when the event counted before. A shadow write is refused while
+the swap is armed at edge n + 3. When a swap takes effect at boundary B, the
+edge that starts cycle 0 of the period, the armed state ends at edge B + 1,
+which ends cycle 0. A shadow write is therefore refused for n + 3 up to
+B + 1 and done from B + 2 on. For a kept sync word, S is the edge that ends
+cycle 0 of the fill that uses it.
+
+In the table, e is the edge at which a strobe event is sampled (``sym_strobe``
+low at e - 1 and high at e) and t is an edge at which ``frm_valid`` and
+``frm_ready`` are both sampled high.
+
+==============  ===============================================================
+Bit             Edge at which the event counts
+==============  ===============================================================
+STROBE          e + 2. For an expected event that does not come, e is the edge
+                at which it was due.
+UNDERRUN        B + 25,347, the edge that ends cycle 25,346 of the period whose
+                fill closed short.
+FRAMING         t + 2 for a word from the pins. A word held back for the next
+                fill counts when that fill replays it, at B + 3 for the first
+                held word and B + 4 for the second.
+SATURATION      For a window result, the edge after the one at which its sample
+                leaves (``smp_valid`` high). A transform result counts at an
+                edge inside the transform, which no port shows. The transform
+                starts at the boundary that closes its symbol's fill, and ends
+                before cycle 14,460 of that period. For a clear with edge n + 3
+                in that span, the outcome against a transform's saturation is
+                free.
+SHADOW_REFUSED  Edge n + 3 of the refused write.
+ENABLE_REFUSED  Edge n + 3 of the refused write.
+SWAP_DONE       The edge at which the armed state ends. That is B + 1 for a
+                swap that takes effect at boundary B, also at the boundary at
+                which a disable takes effect. A swap armed while the transmitter
+                is disabled counts at edge n + 4 of the SWAP write, and a swap
+                done when a waiting transmitter is disabled at edge n + 5 of
+                the CTRL write.
+==============  ===============================================================
 
 The crossing path may take up to one ``clk`` period and the first flop of the
 synchronizer may resolve late, so n is the first ``clk`` edge after F or the
@@ -362,6 +398,10 @@ Twiddle access during a transform               Waits for the transform to end, 
 Window access while transmitting                Served in a free slot of the extension. A new
                                                 coefficient applies from the next sample that uses
                                                 it. Within one symbol the order is free.
+STATUS clear and a sticky event               Decided at edge n + 3 against the edge at which the
+                                                event counts, as given in Swap timing.
+Shadow write and a swap taking effect           Refused for n + 3 up to B + 1, done from B + 2
+                                                (Swap timing).
 Reset in mid-transfer                           See Resets.
 Two swaps armed before one takes effect         The second write has no effect.
 ==============================================  =================================================
