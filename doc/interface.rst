@@ -398,7 +398,7 @@ Twiddle access during a transform               Waits for the transform to end, 
 Window access while transmitting                Served in a free slot of the extension. A new
                                                 coefficient applies from the next sample that uses
                                                 it. Within one symbol the order is free.
-STATUS clear and a sticky event               Decided at edge n + 3 against the edge at which the
+STATUS clear and a sticky event                 Decided at edge n + 3 against the edge at which the
                                                 event counts, as given in Swap timing.
 Shadow write and a swap taking effect           Refused for n + 3 up to B + 1, done from B + 2
                                                 (Swap timing).
