@@ -189,13 +189,13 @@ cts: $(RESULTS)/4_cts.odb
 include flow/route.mk
 include flow/stepping_d/route.mk
 
-$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_cts.sha flow/route.mk flow/sram_antenna.tcl $(GRT_PADS_TCL) flow/grt_repair.tcl flow/grt_report.tcl $(GRT_INPUTS) FORCE
+$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_cts.sha flow/route.mk flow/sram_antenna.tcl $(GRT_PADS_TCL) $(GRT_REPAIR_TCL) flow/grt_report.tcl $(GRT_INPUTS) FORCE
 	$(content_hash)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha | $(RESULTS)/4_cts.odb
 	$(ORFS) $(ROUTE_SETTINGS) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 do-5_1_grt
 	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(GRT_PADS_TCL) RUN_LOG_NAME_STEM=5_1_grt_pads
-	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(GRT_REPAIR_TCL) RUN_LOG_NAME_STEM=5_1_grt_repair
 	$(ORFS) run RUN_SCRIPT=flow/grt_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report
 
 # Tree figures at the slow corner, on global-route parasitics, against the limits of the

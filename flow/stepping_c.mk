@@ -10,6 +10,7 @@
 # the global route and the ECO hash the files named here.
 CTS_REPAIR_TCL = flow/cts_repair.tcl
 GRT_PADS_TCL = flow/grt_pads.tcl
+GRT_REPAIR_TCL = flow/grt_repair.tcl
 ROUTE_ECO_TCL = flow/route_eco.tcl
 ECO_HOLD_MARGIN = 0.06
 STEPPING_SETTINGS =

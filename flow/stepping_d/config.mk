@@ -11,6 +11,14 @@ export DIE_AREA_LIMIT = 7000000
 export PIN_BAND = 20
 export ROW_3 = buffer_2
 
+# PLACEMENT
+# At the shared target of 0.45 the spine filled to it, and each butterfly's datapath was split
+# between the spine and band U, up to 800 um apart. Its multiplier paths then crossed the mouth of
+# the spine several times and read 1.7 ns worse on the global routes than on the placement
+# estimate. At 0.55 the datapath stayed closer together, but the global route kept an overflow of
+# 57 at the corners of the spine's mouth. 0.50 keeps more of the transform in the spine and routes.
+export PLACE_DENSITY = 0.50
+
 # ROUTING
 export FASTROUTE_TCL = flow/stepping_d/fastroute.tcl
 
