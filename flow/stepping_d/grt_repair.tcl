@@ -46,9 +46,10 @@ if { [info exists ::env(GRT_REPAIR_ROUNDS)] } {
 set congestion $::env(REPORTS_DIR)/5_1_grt_repair_congestion.rpt
 file delete $congestion
 global_route -congestion_iterations $rounds -congestion_report_iter_step 5 \
-  -congestion_report_file $congestion -verbose {*}$::env(GRT_ROUTE_ARGS)
+  -congestion_report_file $congestion -verbose {*}$::env(GRT_REPAIR_ARGS)
 
 # OVERFLOW
+# The router writes the report only when congestion is left.
 set overflow 0
 if { [file exists $congestion] } {
   set stream [open $congestion]

@@ -7,12 +7,15 @@
 # Both routes also put timing-critical nets on the layers of least resistance. Metal2 and Metal3
 # have three to four times the resistance of Metal4 and Metal5, and on D's long datapath wires this
 # took the worst slack at the start of the repair from -2.015 to -0.886 ns on one placement.
-# Congestion left after the rounds goes on to the repair's route, whose overflow is held to
-# GRT_OVERFLOW_LIMIT congested cells. A single overflow after 50 rounds had stopped the flow.
+#
+# The repair's route kept 25 overflows in 20 routing cells at the two corners of row 2 beside the
+# spine's mouth after its 50 rounds (21 to 24 cells from round 35 on). They are left to the
+# detailed router, and the route stops only above GRT_OVERFLOW_LIMIT cells, which a placement as
+# crowded as one at a target of 0.55 (45 cells after its first route) exceeds. ORFS's first route
+# keeps its own stop.
 ifeq ($(FLOW_VARIANT),$(VARIANT_D))
-GRT_ROUTE_ARGS = -resistance_aware -allow_congestion
-ROUTE_SETTINGS += GLOBAL_ROUTE_ARGS='-congestion_iterations 50 -congestion_report_iter_step 5 -verbose $(GRT_ROUTE_ARGS)' \
-  GRT_REPAIR_ROUNDS=50 GRT_ROUTE_ARGS='$(GRT_ROUTE_ARGS)' GRT_OVERFLOW_LIMIT=10
+ROUTE_SETTINGS += GLOBAL_ROUTE_ARGS='-congestion_iterations 50 -congestion_report_iter_step 5 -verbose -resistance_aware' \
+  GRT_REPAIR_ROUNDS=50 GRT_REPAIR_ARGS='-resistance_aware -allow_congestion' GRT_OVERFLOW_LIMIT=30
 
 # POWER RECOVERY
 # Cells off the critical paths are downsized after the repair, down to zero setup slack on the
