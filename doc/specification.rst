@@ -557,6 +557,16 @@ Cells take about 0.98 mm2 at the end of the flow (stepping A's final
 database), 38% of D's placeable rows against 24% in A, and the slices along
 the pin edges stay as deep as in A.
 
+The IFFT's two butterflies need about 0.15 mm2 of cells between their
+registers, a quarter of the spine. At A's placement target of 0.45 the
+spine fills to the target and each butterfly's datapath is split between
+the spine and band U, up to 800 um apart, so we place D at a target of
+0.50. D's global routes put timing-critical nets on the layers of least
+resistance, because Metal2 and Metal3 have three to four times the
+resistance of Metal4 and Metal5. Where the macro corners of row 2 meet the
+spine, the route after timing repair may leave up to 30 congested routing
+cells to the detailed router.
+
 The north pins come down the gate into band U, where the register port's
 front end sits. 106 Metal2 pins in 97.7 um take every other track, with
 none spare. The framer and sample pins stay on the west and east edges at

@@ -376,17 +376,63 @@ The mended RTL
 
 Everything above is on the RTL before the register port's mend (3319c9e).
 The release 1.3 run built D from the mended RTL with the same flow and did
-not close it: setup WNS -0.333 ns after the tree, -1.888 ns after the repair
-at global route (trial 3: -0.217 ns), and -1.475 ns on the routes after
-power recovery had resized 3,972 cells, when the post-route ECO's setup
-repair stopped with GRT-0703. The worst paths run from the sequencer to
-``u_bank_0_0``'s port-B address registers and from the twiddle generator to
-``u_butterfly_2``, across the bank rows, and one of them is repeated by an
-``sg13g2_dlygate4sd3_1`` with 2.05 ns of delay. That repeater was an
-``sg13g2_buf_8`` after placement and the tree; the global-route stage made it
-a delay cell, and raised the design's delay cells not named as hold cells
-from 1,342 to 1,944. Power recovery while the WNS
-is negative and delay cells as repeaters are the flow faults that the
-reports show; neither is mended, and D was not laid out again (run record
-"Releases and runs of record", release 1.3).
+not close it: setup WNS -0.295 ns after the tree's repair on the placement
+estimate, -2.015 ns on the global routes before their repair, -1.888 ns
+after it, and -2.488 ns (TNS -663 ns) on the final global routes once power
+recovery had resized 3,972 cells. The post-route ECO's setup repair then
+stopped with GRT-0703.
 
+Two causes show in the reports.
+
+- Power recovery ran at a WNS of -1.888 ns. It took every path down toward
+  the worst slack, and made 232 long-wire repeaters (``wire*``) and 333 SRAM
+  read buffers the kit's delay cells: ``wire36953``, an ``sg13g2_buf_8``
+  through the tree, became an ``sg13g2_dlygate4sd3_1`` with 2.09 ns on the
+  worst path. C's global-route stage, which runs no recovery, has no delay
+  cell outside the hold cells.
+- Before any repair the global routes read 1.7 ns more than the placement
+  estimate on the same path, from ``u_fft.u_butterfly_1.cross_high[0]`` to
+  ``product_im[18]`` (13.182 against 11.426 ns of arrival). Its 45 stages
+  include six nets of 600 to 760 um that run between the spine
+  (y = 1,100 um) and band U over ``u_bank_1_1`` (y = 1,490 um), and their
+  wire capacitance on the routes is 1.5 to 1.9 times the estimate. At the
+  placement target of 0.45 the spine filled to 41 to 48% in 200 um tiles,
+  and the 7,867 cells between butterfly 1's registers were split between
+  the spine and band U, 800 um apart.
+
+The fix is in D's own repair script at global route
+(``flow/stepping_d/grt_repair.tcl``, A to C keep theirs) and D's settings.
+Delay cells are barred from every repair but hold repair, power recovery is
+skipped while setup is missed (FLW-0441), global routes are
+resistance-aware, and the placement target is 0.50. The attempts ran from
+the working build on D's floorplan, each to the end of the global-route
+stage. Attempts 1 and 2 start from the release 1.3 run's tree.
+
+==============================  ===========  ===========  =============  ===========  =============
+At slow                         Release 1.3  1. Script    2. And         3. Target    4. Target
+                                run          alone        resistance-    0.55         0.50 and 2.
+                                                          aware routes
+==============================  ===========  ===========  =============  ===========  =============
+Threads                         4            4            4              3            4
+Placement repair, ideal clock   -0.36 ns     same         same           +0.37 ns     -0.02 ns
+After the tree's repair         -0.295 ns    same         same           met          +0.126 ns
+First route, overflow           0            0            0              57           0
+Repair's start                  -2.015 ns    -2.015 ns    -0.886 ns      stopped      -0.818 ns
+After setup repair              -1.888 ns    -1.888 ns    -0.725 ns                   -0.048 ns
+Power recovery                  3,972 cells  skipped      skipped                     skipped
+Repair's route, overflow        0            1, stop      0                           25 in 20
+                                                                                      cells, stop
+Final routes, setup WNS / TNS   -2.488 /     n/a          -1.001 /                    n/a
+                                -663 ns                   -32.0 ns
+==============================  ===========  ===========  =============  ===========  =============
+
+- A critical-net share of 10% in the global router gave exactly the routes
+  of attempt 1, and was dropped.
+- Attempt 3 kept butterfly 1's datapath closer together (ideal-clock setup
+  +0.37 ns), but its first route kept 57 overflows at the two corners of
+  row 2 where they meet the spine's mouth, and stopped.
+- Attempt 4 ran D's released settings up to the repair's route, which kept 25
+  overflows in 20 routing cells at the same two corners after 50 rounds (21
+  to 24 cells from round 35 on) and stopped with GRT-0116. That route now
+  goes on with up to 30 congested cells (FLW-0442 above), which are left to
+  the detailed router.

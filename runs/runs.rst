@@ -424,6 +424,42 @@ records named in the last column give the report lines.
      - not run
      - not read
      - Releases and runs of record
+   * - stepping D, attempt 1: own repair script, release 1.3 tree, working tree before 55581f9
+     - global route, stopped (GRT-0116 in the repair's route)
+     - -1.888 at global route after repair
+     - -21.8
+     - +0.100 after hold repair (estimate, both corners)
+     - 1 after 50 rounds
+     - not run
+     - not read
+     - Stepping D: area derivative
+   * - stepping D, attempt 2: and resistance-aware routes, working tree before 55581f9
+     - global route
+     - -1.001 at global route
+     - -32.04
+     - +0.066 at fast (estimate)
+     - 0
+     - not run
+     - not read
+     - Stepping D: area derivative
+   * - stepping D, attempt 3: placement target 0.55, three threads, working tree before 55581f9
+     - global route, stopped (GRT-0116 in the first route)
+     - +0.37 after placement repair
+     - not read
+     - not read
+     - 57 after 50 rounds
+     - not run
+     - not read
+     - Stepping D: area derivative
+   * - stepping D, attempt 4: target 0.50 and resistance-aware routes, working tree before 55581f9
+     - global route, stopped (GRT-0116 in the repair's route)
+     - -0.048 at global route after setup repair
+     - -0.1
+     - +0.100 after hold repair (estimate, both corners)
+     - 25 in 20 cells after 50 rounds
+     - not run
+     - not read
+     - Stepping D: area derivative
 
 The overflow column is the global route of the placed design, run as an
 estimate, except for the clock tree runs, whose global route is a stage of
