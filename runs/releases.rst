@@ -357,6 +357,70 @@ figures above come from the ECO at 40f139e. The other commits change
 documents, records, pictures, ``runs/signoff.csv`` (the record check's
 reference) and the unit bench in ``tests/unit``, which no make target runs.
 
+Release 1.4: stepping D on the mended RTL
+-----------------------------------------
+
+Stepping D gets its own repair script at global route and new settings
+(run record "Stepping D: area derivative", the mended RTL): delay cells
+only for hold repair, no power recovery while setup is missed (FLW-0441),
+resistance-aware global routes, a placement target of 0.50, and a repair's
+route that goes on with up to 30 congested routing cells (FLW-0442 above).
+A, B and C keep their files, so their stamps are unchanged.
+
+The run
+~~~~~~~
+
+``make signoff`` started at 21:49 in a fresh clone of 55581f9 (``build/``
+linked outside the checkout, A and B on eight threads, C on six, D on four).
+After 37 minutes the preview of D's settings in the working build showed
+that the repair's route would stop with GRT-0116, so the run was stopped,
+the clone was pulled to 2be8d54, which changes only D's global-route inputs,
+and ``make signoff`` was started again at 22:26. The content stamps reused
+A's and C's stages up to global route and D's up to the tree, which had
+ended by then.
+
+=====================  ==============  =========================================
+Part                   Ended           Result
+=====================  ==============  =========================================
+A to GDS               23:10
+C to GDS               23:20
+B's ECO                23:57
+C's ECO                00:15
+D                      23:52           stopped in the global-route stage
+                                       (EST-0005)
+Sign-off of A          23:43           SIGNOFF PASS, 29 passed
+Sign-off of B          00:25           SIGNOFF PASS, 30 passed
+Sign-off of C          CTIME           CRESULT
+=====================  ==============  =========================================
+
+A's, B's and C's final DEFs and netlists are byte for byte those of the
+release 1.3 databases (C's after its ECO at 40f139e), and A's and B's
+sign-off figures are those of release 1.3. Sign-off proved mutant 2
+equivalent in B's run (28 of 30 caught), not in A's (27 of 30).
+
+Stepping D
+~~~~~~~~~~
+
+D's placement and tree repeat attempt 4 of the run record exactly: setup
+-0.02 ns after placement repair with ideal clocks, +0.126 ns after the tree,
+a first global route without overflow, and -0.818 ns at the start of the
+repair on the routes, -0.048 ns after it. Recovery was skipped (FLW-0441)
+and hold repair added 139 buffers. The repair's route kept 25 overflows in
+20 routing cells after 50 rounds and went on. Antenna repair then inserted
+165 and 2 diodes in two rounds and found no violation in the third, and the
+next ``estimate_parasitics -global_routing`` stopped with EST-0005 ("Run
+global_route before estimating parasitics for global routing"). The routes
+were thus gone after antenna repair on the congested route. D therefore has no
+routed database of the mended RTL, and its sign-off was not run.
+
+Other checks
+~~~~~~~~~~~~
+
+- ``.ci/run`` passed at 3daa321 in a clean clone with an empty HOME in 22
+  minutes, at low priority beside the release run.
+- Not run on this release: ``make handoff``, ``make release``, the Liberty
+  0.1.4 comparison and the kit's extra DRC rules.
+
 Release 1.1.1
 -------------
 

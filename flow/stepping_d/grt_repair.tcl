@@ -44,26 +44,37 @@ if { [info exists ::env(GRT_REPAIR_ROUNDS)] } {
   set rounds $::env(GRT_REPAIR_ROUNDS)
 }
 set congestion $::env(REPORTS_DIR)/5_1_grt_repair_congestion.rpt
-file delete $congestion
-global_route -congestion_iterations $rounds -congestion_report_iter_step 5 \
-  -congestion_report_file $congestion -verbose {*}$::env(GRT_REPAIR_ARGS)
 
 # OVERFLOW
 # The router writes the report only when congestion is left.
-set overflow 0
-if { [file exists $congestion] } {
-  set stream [open $congestion]
-  set overflow [regexp -all -line {^violation type} [read $stream]]
-  close $stream
+proc route_with_overflow_limit { rounds congestion } {
+  file delete $congestion
+  global_route -congestion_iterations $rounds -congestion_report_iter_step 5 \
+    -congestion_report_file $congestion -verbose {*}$::env(GRT_REPAIR_ARGS)
+  set overflow 0
+  if { [file exists $congestion] } {
+    set stream [open $congestion]
+    set overflow [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+  }
+  if { $overflow > $::env(GRT_OVERFLOW_LIMIT) } {
+    utl::error FLW 442 "$overflow congested routing cells after the repair's global route."
+  }
+  utl::report "$overflow congested routing cells after the repair's global route."
 }
-if { $overflow > $::env(GRT_OVERFLOW_LIMIT) } {
-  utl::error FLW 442 "$overflow congested routing cells after the repair's global route."
-}
-utl::report "$overflow congested routing cells after the repair's global route."
+
+route_with_overflow_limit $rounds $congestion
 
 # ANTENNAS
+# Antenna repair on a route left with congestion dropped the routes, and the next estimate stopped
+# with EST-0005. The route is then run again with the diodes in place, and the detailed router's
+# antenna repair takes what the new route breaks.
 repair_antennas -iterations 5
 check_placement -verbose
+if { ![grt::have_routes] } {
+  utl::warn FLW 443 "No global routes after antenna repair, routing again."
+  route_with_overflow_limit $rounds $congestion
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
