@@ -354,7 +354,10 @@ floorplan). For the chip it differs from C in:
 - The timing model, the hold cells and the parasitics, which are D's own.
 
 D's views are written to ``build/handoff/D`` by the same rules, with
-``constraints/stepping_b.sdc`` after each mode's SDC.
+``constraints/stepping_b.sdc`` after each mode's SDC. D has no signed-off
+layout of the current RTL, so no views of D are delivered. Views of D's
+release 1.2 layout hold the register port's reset defect (Resets in the
+interface note) and must not be used.
 
 Open items
 ----------

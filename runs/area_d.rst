@@ -436,3 +436,10 @@ Final routes, setup WNS / TNS   -2.488 /     n/a          -1.001 /              
   to 24 cells from round 35 on) and stopped with GRT-0116. That route now
   goes on with up to 30 congested cells (FLW-0442 above), which are left to
   the detailed router.
+
+In the release 1.4 run D repeated attempt 4 exactly up to the repair's
+route, which now went on with its 20 congested cells. Antenna repair then
+inserted 165 and 2 diodes, and the next estimate stopped with EST-0005, since
+no global routes were left (run record "Releases and runs of record",
+release 1.4). 821c4d2 routes again in that case (FLW-0443). D has no routed
+database of the mended RTL yet.

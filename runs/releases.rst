@@ -390,13 +390,13 @@ D                      23:52           stopped in the global-route stage
                                        (EST-0005)
 Sign-off of A          23:43           SIGNOFF PASS, 29 passed
 Sign-off of B          00:25           SIGNOFF PASS, 30 passed
-Sign-off of C          CTIME           CRESULT
+Sign-off of C          00:51           SIGNOFF PASS, 30 passed
 =====================  ==============  =========================================
 
 A's, B's and C's final DEFs and netlists are byte for byte those of the
 release 1.3 databases (C's after its ECO at 40f139e), and A's and B's
 sign-off figures are those of release 1.3. Sign-off proved mutant 2
-equivalent in B's run (28 of 30 caught), not in A's (27 of 30).
+equivalent in B's and C's runs (28 of 30 caught), not in A's (27 of 30).
 
 Stepping D
 ~~~~~~~~~~

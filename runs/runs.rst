@@ -460,6 +460,42 @@ records named in the last column give the report lines.
      - not run
      - not read
      - Stepping D: area derivative
+   * - stepping A, release 1.4 run, fresh clone of 55581f9, run again at 2be8d54
+     - sign-off (SIGNOFF PASS)
+     - +0.575 (shift +1.997)
+     - 0.00
+     - +0.062 at fast
+     - not read
+     - clean
+     - 980,672
+     - Releases and runs of record
+   * - stepping B, release 1.4 run
+     - sign-off (SIGNOFF PASS)
+     - +0.579 (shift +2.009)
+     - 0.00
+     - +0.042 at fast with 60 ps
+     - not read
+     - clean
+     - not read
+     - Releases and runs of record
+   * - stepping C, release 1.4 run
+     - sign-off (SIGNOFF PASS)
+     - +0.644 (shift +1.897)
+     - 0.00
+     - +0.056 at fast with 60 ps
+     - not read
+     - clean
+     - 947,028
+     - Releases and runs of record
+   * - stepping D, release 1.4 run
+     - global route, stopped (EST-0005 after antenna repair)
+     - -0.048 at global route after setup repair
+     - -0.1
+     - +0.100 after hold repair (estimate, both corners)
+     - 25 in 20 cells after 50 rounds, allowed
+     - not run
+     - not read
+     - Releases and runs of record
 
 The overflow column is the global route of the placed design, run as an
 estimate, except for the clock tree runs, whose global route is a stage of
