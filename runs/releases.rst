@@ -391,7 +391,14 @@ D                      23:52           stopped in the global-route stage
 Sign-off of A          23:43           SIGNOFF PASS, 29 passed
 Sign-off of B          00:25           SIGNOFF PASS, 30 passed
 Sign-off of C          00:51           SIGNOFF PASS, 30 passed
+Own checks of A, B, C  00:21, 00:57,   all pass
+                       01:05
+``make signoff``       01:05           fails on D's build
 =====================  ==============  =========================================
+
+The own checks are scan shift, four-state reset, floorplan, clock tree at
+three corners, idle power (A 8.82%, B 8.83%, C 7.74%) and, for B and C, the
+supply-wire comparison.
 
 A's, B's and C's final DEFs and netlists are byte for byte those of the
 release 1.3 databases (C's after its ECO at 40f139e), and A's and B's
