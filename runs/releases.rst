@@ -166,16 +166,16 @@ build, is still running. The sign-off runs themselves (eight threads each)
 go one at a time, A, B, C and then D, and each stepping's own checks run
 beside its sign-off run.
 
-=====================  ========  ==========================================
-Part                   Threads   Expected length
-=====================  ========  ==========================================
-A's synthesis, place   8         20 min
-A to GDS, then B's ECO 8         75 min, then 20 min
-C from A's placement   6         100 min
-D from A's synthesis   4         150 to 180 min (global route about 20 min,
-                                 detailed route 25 min, two ECOs 60 min)
-Sign-off, each         8         20 to 30 min, one at a time
-=====================  ========  ==========================================
+======================  ========  ==========================================
+Part                    Threads   Expected length
+======================  ========  ==========================================
+A's synthesis, place    8         20 min
+A to GDS, then B's ECO  8         75 min, then 20 min
+C from A's placement    6         100 min
+D from A's synthesis    4         150 to 180 min (global route about 20 min,
+                                  detailed route 25 min, two ECOs 60 min)
+Sign-off, each          8         20 to 30 min, one at a time
+======================  ========  ==========================================
 
 The run should end in about three and a half hours, D's build and its
 sign-off being the longest chain.
