@@ -441,5 +441,16 @@ In the release 1.4 run D repeated attempt 4 exactly up to the repair's
 route, which now went on with its 20 congested cells. Antenna repair then
 inserted 165 and 2 diodes, and the next estimate stopped with EST-0005, since
 no global routes were left (run record "Releases and runs of record",
-release 1.4). 821c4d2 routes again in that case (FLW-0443). D has no routed
-database of the mended RTL yet.
+release 1.4). 821c4d2 routes again in that case (FLW-0443).
+
+D's build from 821c4d2 in the release clone confirmed the cause: after the
+same two rounds of antenna repair FLW-0443 fired, and the second route kept
+28 congested cells and 224 nets over the antenna rule for the detailed
+router. Its global routes read -2.417 ns of setup at slow (TNS -40.64 ns),
+worst at ``u_fft.u_butterfly_1.difference_cross[16]``, where the repair had
+reached -0.048 ns on the first route. A full route after the repair on
+this placement undoes the repair's gain, so the repair's routes need to be
+kept, by an incremental route of the changed nets, or the placement must
+leave the corners of row 2 less crowded. The build went on to detailed
+routing, and no result of it is recorded. D has no routed database of the
+mended RTL.

@@ -420,6 +420,14 @@ global_route before estimating parasitics for global routing"). The routes
 were thus gone after antenna repair on the congested route. D therefore has no
 routed database of the mended RTL, and its sign-off was not run.
 
+After the run, the clone was pulled to 821c4d2 and ``make stepping-d`` was
+started there at 00:35. In its global-route stage FLW-0443 fired after the
+same antenna repair, the second route kept 28 congested cells, and the
+global routes read -2.417 ns (TNS -40.64 ns) at slow, against -0.048 ns
+after the repair on the first route (run record "Stepping D: area
+derivative"). Its detailed route was still running when this record was
+written, and no result of it is recorded.
+
 Other checks
 ~~~~~~~~~~~~
 

@@ -82,9 +82,10 @@ databases (HANDOFF CHECK PASS for all three).
   ns. The repair's route keeps 20 congested routing cells at the corners
   of row 2 beside the spine's mouth. In the release 1.4 run, antenna repair
   on that route left no routes, and the stage stopped (EST-0005). 821c4d2
-  routes again in that case. That fix was not yet run through to a routed
-  database, and D is not signed off. `make signoff` at this commit has not
-  given a result for D.
+  routes again in that case, but on that second full route D's global
+  routes read -2.417 ns (TNS -40.64 ns), the repair's gain lost in butterfly
+  1's datapath. D is not signed off, and `make signoff` at this commit has
+  not given a result for D.
 - D's standard-cell power goal (43.084 mW against C's 41.26 mW in release
   1.2) stays listed in `signoff/pending`. D's repair skipped power recovery
   at -0.048 ns, so its figure on the current RTL is not known.
