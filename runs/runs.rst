@@ -496,6 +496,15 @@ records named in the last column give the report lines.
      - not run
      - not read
      - Releases and runs of record
+   * - stepping D, make stepping-d at 821c4d2 in the release clone
+     - detailed route started, no result recorded
+     - -2.417 at global route
+     - -40.64
+     - +0.014 at fast at global route
+     - 28 cells after the second route, allowed
+     - not run
+     - not read
+     - Stepping D: area derivative
 
 The overflow column is the global route of the placed design, run as an
 estimate, except for the clock tree runs, whose global route is a stage of
