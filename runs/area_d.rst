@@ -449,8 +449,25 @@ same two rounds of antenna repair FLW-0443 fired, and the second route kept
 router. Its global routes read -2.417 ns of setup at slow (TNS -40.64 ns),
 worst at ``u_fft.u_butterfly_1.difference_cross[16]``, where the repair had
 reached -0.048 ns on the first route. A full route after the repair on
-this placement undoes the repair's gain, so the repair's routes need to be
-kept, by an incremental route of the changed nets, or the placement must
-leave the corners of row 2 less crowded. The build went on to detailed
-routing, and no result of it is recorded. D has no routed database of the
-mended RTL.
+this placement undoes the repair's gain. That build was stopped in its
+detailed route.
+
+D's repair script at 1f0c0b0 therefore keeps the repair's routes. Only the
+nets that the timing repair changes are routed again, with congestion
+allowed, and antennas are left to the detailed router's repair, since
+antenna repair on a congested route drops the routes. Run on the same first
+route (attempt 4's, in the working build), the stage ends with these global
+routes at slow and fast:
+
+=============================  ==================  ==================
+Global routes of D             Full route after    Repaired nets only
+                               the repair          (1f0c0b0)
+=============================  ==================  ==================
+Setup WNS / TNS, slow          -2.417 / -40.64 ns  -0.059 / -0.12 ns
+Hold WNS, slow / fast          +0.228 / +0.014 ns  +0.259 / +0.100 ns
+Nets over the antenna rule     224                 261
+=============================  ==================  ==================
+
+A detailed route of that stage's database on eight threads was started in
+the working build; no result of it is recorded. D has no routed database of
+the mended RTL.

@@ -1,21 +1,15 @@
 # GLOBAL ROUTE
 # Stepping D's global route after the tree reached an overflow of 6 after the stock 30 rounds of
 # rip-up (11,016, 1,993, 89, 60, 22, 6 at rounds 5 to 30), all at the spine's mouth into band U,
-# and the full route after repair an overflow of 2 (623, 215, 93, 76, 6 at rounds 5 to 25). Both
-# get 50 rounds.
+# so it gets 50 rounds.
 #
-# Both routes also put timing-critical nets on the layers of least resistance. Metal2 and Metal3
-# have three to four times the resistance of Metal4 and Metal5, and on D's long datapath wires this
-# took the worst slack at the start of the repair from -2.015 to -0.886 ns on one placement.
-#
-# The repair's route kept 25 overflows in 20 routing cells at the two corners of row 2 beside the
-# spine's mouth after its 50 rounds (21 to 24 cells from round 35 on). They are left to the
-# detailed router, and the route stops only above GRT_OVERFLOW_LIMIT cells, which a placement as
-# crowded as one at a target of 0.55 (45 cells after its first route) exceeds. ORFS's first route
-# keeps its own stop.
+# Both this route and the route of the repaired nets put timing-critical nets on the layers of
+# least resistance. Metal2 and Metal3 have three to four times the resistance of Metal4 and
+# Metal5, and on D's long datapath wires this took the worst slack at the start of the repair from
+# -2.015 to -0.886 ns on one placement. The route of the repaired nets goes on with congestion.
 ifeq ($(FLOW_VARIANT),$(VARIANT_D))
 ROUTE_SETTINGS += GLOBAL_ROUTE_ARGS='-congestion_iterations 50 -congestion_report_iter_step 5 -verbose -resistance_aware' \
-  GRT_REPAIR_ROUNDS=50 GRT_REPAIR_ARGS='-resistance_aware -allow_congestion' GRT_OVERFLOW_LIMIT=30
+  GRT_REPAIR_ARGS='-resistance_aware -allow_congestion'
 
 # POWER RECOVERY
 # Cells off the critical paths are downsized after the repair, down to zero setup slack on the
