@@ -452,7 +452,7 @@ reached -0.048 ns on the first route. A full route after the repair on
 this placement undoes the repair's gain. That build was stopped in its
 detailed route.
 
-D's repair script at 1f0c0b0 therefore keeps the repair's routes. Only the
+D's repair script at b0f14b4 therefore keeps the repair's routes. Only the
 nets that the timing repair changes are routed again, with congestion
 allowed, and antennas are left to the detailed router's repair, since
 antenna repair on a congested route drops the routes. Run on the same first
@@ -461,7 +461,7 @@ routes at slow and fast:
 
 =============================  ==================  ==================
 Global routes of D             Full route after    Repaired nets only
-                               the repair          (1f0c0b0)
+                               the repair          (b0f14b4)
 =============================  ==================  ==================
 Setup WNS / TNS, slow          -2.417 / -40.64 ns  -0.059 / -0.12 ns
 Hold WNS, slow / fast          +0.228 / +0.014 ns  +0.259 / +0.100 ns
