@@ -563,9 +563,11 @@ spine fills to the target and each butterfly's datapath is split between
 the spine and band U, up to 800 um apart, so we place D at a target of
 0.50. D's global routes put timing-critical nets on the layers of least
 resistance, because Metal2 and Metal3 have three to four times the
-resistance of Metal4 and Metal5. Where the macro corners of row 2 meet the
-spine, the route after timing repair may leave up to 30 congested routing
-cells to the detailed router.
+resistance of Metal4 and Metal5. After timing repair on the global routes
+only the changed nets are routed again, because a full route there undid
+the repair. The congestion that this route keeps where the macro corners of
+row 2 meet the spine, and the antenna repair, are left to the detailed
+router.
 
 The north pins come down the gate into band U, where the register port's
 front end sits. 106 Metal2 pins in 97.7 um take every other track, with

@@ -505,6 +505,15 @@ records named in the last column give the report lines.
      - not run
      - not read
      - Stepping D: area derivative
+   * - stepping D, repaired nets routed again only (b0f14b4), on attempt 4's first route, working build
+     - global route
+     - -0.059 at global route
+     - -0.12
+     - +0.100 at fast at global route
+     - not counted (incremental route, congestion allowed)
+     - not run
+     - not read
+     - Stepping D: area derivative
 
 The overflow column is the global route of the placed design, run as an
 estimate, except for the clock tree runs, whose global route is a stage of

@@ -78,14 +78,15 @@ databases (HANDOFF CHECK PASS for all three).
   delay cells from every repair but hold repair and skips power recovery
   while setup is missed, its global routes are resistance-aware, and its
   placement target is 0.50. With these, D's placement and tree meet setup
-  on the estimate (+0.126 ns) and the repair on the routes reaches -0.048
-  ns. The repair's route keeps 20 congested routing cells at the corners
-  of row 2 beside the spine's mouth. In the release 1.4 run, antenna repair
-  on that route left no routes, and the stage stopped (EST-0005). 821c4d2
-  routes again in that case, but on that second full route D's global
-  routes read -2.417 ns (TNS -40.64 ns), the repair's gain lost in butterfly
-  1's datapath. D is not signed off, and `make signoff` at this commit has
-  not given a result for D.
+  on the estimate (+0.126 ns). In the release 1.4 run, a full route after
+  the repair on the global routes kept congestion at the corners of row 2
+  beside the spine's mouth, and antenna repair on it left no routes
+  (EST-0005). At b0f14b4 only the repaired nets are routed again, and
+  antennas are left to the detailed router. On the same first route this
+  stage ends at -0.059 ns (TNS -0.12 ns) at slow, with 261 nets over the
+  antenna rule. D has not been built past that stage at this commit, and is
+  not signed off. `make signoff` at this commit has not given a result for
+  D.
 - D's standard-cell power goal (43.084 mW against C's 41.26 mW in release
   1.2) stays listed in `signoff/pending`. D's repair skipped power recovery
   at -0.048 ns, so its figure on the current RTL is not known.
