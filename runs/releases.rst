@@ -425,8 +425,10 @@ started there at 00:35. In its global-route stage FLW-0443 fired after the
 same antenna repair, the second route kept 28 congested cells, and the
 global routes read -2.417 ns (TNS -40.64 ns) at slow, against -0.048 ns
 after the repair on the first route (run record "Stepping D: area
-derivative"). Its detailed route was still running when this record was
-written, and no result of it is recorded.
+derivative"). That build was stopped in its detailed route, and b0f14b4
+replaced the full route after the repair by a route of the repaired nets
+alone (-0.059 ns at slow on the same first route). D has not been built
+from b0f14b4 through to sign-off.
 
 Other checks
 ~~~~~~~~~~~~
