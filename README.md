@@ -134,9 +134,9 @@ through global placement for A and D with their checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies, floorplan and scan rules, D's leaf rule on a bad input), and
 `signoff run --early` on both placed databases. The parts run in five lanes
-side by side, 15 threads at CI's `NUM_CORES=4`. `.ci/run` passed at 3daa321
-in a clean clone with an empty HOME in 22 minutes, at low priority beside
-the release run (15.1 minutes at d551f12 with no other long run).
+side by side, 15 threads at CI's `NUM_CORES=4`. `.ci/run` passed at f331199
+in a clean clone with an empty HOME in 24 minutes, at low priority beside a
+detailed route of D (15.1 minutes at d551f12 with no other long run).
 
 ### Build, sign-off and hand-off
 
