@@ -84,8 +84,9 @@ databases (HANDOFF CHECK PASS for all three).
   (EST-0005). At b0f14b4 only the repaired nets are routed again, and
   antennas are left to the detailed router. On the same first route this
   stage ends at -0.059 ns (TNS -0.12 ns) at slow, with 261 nets over the
-  antenna rule. D has not been built past that stage at this commit, and is
-  not signed off. `make signoff` at this commit has not given a result for
+  antenna rule. A detailed route of that stage still had 507 violations
+  after ten passes, nearly all at `u_bank_1_2`'s north-west corner, where
+  the congestion is. D is not signed off. `make signoff` at this commit has not given a result for
   D.
 - D's standard-cell power goal (43.084 mW against C's 41.26 mW in release
   1.2) stays listed in `signoff/pending`. D's repair skipped power recovery
