@@ -469,8 +469,8 @@ Nets over the antenna rule     224                 261
 =============================  ==================  ==================
 
 A detailed route of that stage's database on eight threads, in the working
-build, went from 32,747 violations to 507 in eleven passes (564, 514, 514
-and 507 in passes 7 to 10) and was still running when this record was
+build, went from 32,747 violations to 507 in ten passes (564, 514, 514
+and 507 in passes 6 to 9) and was still running when this record was
 written. In pass 5, 550 of its 590 violations (mostly shorts) lay within
 100 um of ``u_bank_1_2``'s north-west corner (x = 1,936 um, y = 1,380 um),
 the corner where the global routes kept their congestion. That corner,
