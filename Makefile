@@ -80,7 +80,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sha
 	cp $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT_A)/1_* $(LOGS)/
 	touch $@
 
-FLOORPLAN_INPUTS = flow/stepping_d/config.mk flow/stepping_d/fastroute.tcl
+FLOORPLAN_INPUTS = flow/stepping_d/config.mk flow/stepping_d/fastroute.tcl flow/stepping_d/macro_place.tcl
 endif
 
 synth: $(RESULTS)/1_synth.odb
@@ -95,8 +95,11 @@ $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha | $(RESULTS)/1_synth.o
 $(STAMPS)/2_2_floorplan_macro.sha: $(STAMPS)/2_1_floorplan.sha flow/macro_place.tcl FORCE
 	$(content_hash)
 
+# Stepping D's script runs the shared one and adds keep-outs of its own.
+MACRO_PLACE_TCL = $(if $(filter $(VARIANT_D),$(FLOW_VARIANT)),flow/stepping_d/macro_place.tcl,flow/macro_place.tcl)
+
 $(RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/2_2_floorplan_macro.sha | $(RESULTS)/2_1_floorplan.odb
-	$(call openroad_stage,flow/macro_place.tcl)
+	$(call openroad_stage,$(MACRO_PLACE_TCL))
 
 $(STAMPS)/2_3_floorplan_pins.sha: $(STAMPS)/2_2_floorplan_macro.sha flow/pin_place.tcl FORCE
 	$(content_hash)
@@ -552,13 +555,13 @@ stepping-c:
 # STEPPING D BUILD
 # Stepping D takes A's synthesis and lays it out from its own floorplan, at a thread count of its
 # own, so that it repeats exactly.
-NUM_CORES_D ?= 4
+NUM_CORES_D ?= 8
 
 stepping-d:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(VARIANT_D) VARIANT_A=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES_D) eco
 
 # Stepping A's build makes the synthesis that D shares and the placement that C shares; then A, C
-# and D build side by side, each at its own fixed thread count (8, 6 and 4), and stepping B's ECO
+# and D build side by side, each at its own fixed thread count (8, 6 and 8), and stepping B's ECO
 # follows A's final database. Each build logs to its own file.
 build-steppings:
 	@mkdir -p $(OWN_WORK)

@@ -56,7 +56,8 @@ ECO_SETTINGS = \
   HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
   FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8' \
-  SKIP_REPORT_METRICS=1
+  SKIP_REPORT_METRICS=1 \
+  $(ECO_ROUTE_SETTINGS)
 
 eco_extract = $(call split_extract,$(ORFS_B),$(RESULTS_B),$(1),$(1),slow typ fast); \
               $(ORFS_B) $(ECO_SETTINGS) run RUN_SCRIPT=eco/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract \

@@ -354,8 +354,14 @@ if { [llength $changed] > 0 } {
 
   # Rerouted long nets can break antenna rules again, so repair and detailed routing repeat up to
   # three times.
+  # ECO_ROUTE_ITERATIONS bounds the passes of each detailed route (64 unless set; stepping D's ECO
+  # settings set it).
+  set route_iterations 64
+  if { [info exists ::env(ECO_ROUTE_ITERATIONS)] } {
+    set route_iterations $::env(ECO_ROUTE_ITERATIONS)
+  }
   set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -or_seed 1 \
-    -droute_end_iter 64 -verbose 1]
+    -droute_end_iter $route_iterations -verbose 1]
   detailed_route {*}$route_args
   for { set round 0 } { $round < 3 && [repair_antennas] } { incr round } {
     detailed_route {*}$route_args

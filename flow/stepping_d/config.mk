@@ -19,6 +19,11 @@ export ROW_3 = buffer_2
 # 57 at the corners of the spine's mouth. 0.50 keeps more of the transform in the spine and routes.
 export PLACE_DENSITY = 0.50
 
+# KEEP-OUTS
+# Cells stay off the two corners of the spine's mouth into band U, 60 um each way
+# (flow/stepping_d/macro_place.tcl).
+export MOUTH_KEEPOUT = 60
+
 # ROUTING
 export FASTROUTE_TCL = flow/stepping_d/fastroute.tcl
 

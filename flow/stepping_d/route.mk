@@ -20,6 +20,15 @@ ROUTE_SETTINGS += GLOBAL_ROUTE_ARGS='-congestion_iterations 50 -congestion_repor
 ROUTE_SETTINGS += POWER_RECOVERY=100 POWER_RECOVERY_MARGIN=0.0
 GRT_REPAIR_TCL = flow/stepping_d/grt_repair.tcl
 
+# DETAILED ROUTE PASSES
+# The detailed route stops after 20 passes, and each detailed route of the post-route ECO and of
+# stepping B's ECO after 10. A route that has not converged by then keeps its violations, which
+# the stage's report and sign-off's drc check show, and the build goes on to its ECOs and
+# sign-off. On the global routes of b0f14b4 the count went 564, 514, 514 and 507 in passes 6 to 9.
+ROUTE_SETTINGS += DETAILED_ROUTE_END_ITERATION=20 ECO_ROUTE_ITERATIONS=10
+ECO_ROUTE_SETTINGS = ECO_ROUTE_ITERATIONS=10
+STEPPING_SETTINGS += flow/stepping_d/route.mk
+
 # METAL2
 # The adjustment set before global routing is kept in the database for the later stages.
 ROUTE_SETTINGS := $(subst PRE_GLOBAL_ROUTE_TCL=flow/sram_antenna.tcl,PRE_GLOBAL_ROUTE_TCL=flow/stepping_d/global_route.tcl,$(ROUTE_SETTINGS))
