@@ -565,9 +565,12 @@ the spine and band U, up to 800 um apart, so we place D at a target of
 resistance, because Metal2 and Metal3 have three to four times the
 resistance of Metal4 and Metal5. After timing repair on the global routes
 only the changed nets are routed again, because a full route there undid
-the repair. The congestion that this route keeps where the macro corners of
-row 2 meet the spine, and the antenna repair, are left to the detailed
-router.
+the repair. Every net between the spine and band U east or west of it
+turns at one of the two corners where the spine opens into band U, over the
+pin edges of row 2, so no cell is placed within 60 um of either corner, on
+the spine's side or on band U's. The congestion that the route of the
+changed nets still keeps at those corners, and the antenna repair, are left
+to the detailed router.
 
 The north pins come down the gate into band U, where the register port's
 front end sits. 106 Metal2 pins in 97.7 um take every other track, with

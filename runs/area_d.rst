@@ -470,10 +470,92 @@ Nets over the antenna rule     224                 261
 
 A detailed route of that stage's database on eight threads, in the working
 build, went from 32,747 violations to 507 in ten passes (564, 514, 514
-and 507 in passes 6 to 9) and was still running when this record was
-written. In pass 5, 550 of its 590 violations (mostly shorts) lay within
-100 um of ``u_bank_1_2``'s north-west corner (x = 1,936 um, y = 1,380 um),
-the corner where the global routes kept their congestion. That corner,
-where row 2 meets the spine's mouth, is the next cause to work on, for
-example with a placement blockage beside it. D has no routed database of
-the mended RTL.
+and 507 in passes 6 to 9) and was stopped in pass 10. In pass 5, 550 of
+its 590 violations (mostly shorts) lay within 100 um of ``u_bank_1_2``'s
+north-west corner (x = 1,936 um, y = 1,380 um), the corner where the global
+routes kept their congestion.
+
+Keep-outs at the spine's mouth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nets in those violations are long-wire repeater chains from the spine
+(x 1,820 to 1,922 um, y 860 to 1,240 um) to band U east of it (x 2,000 to
+2,580 um), whose next repeater stands in the first row above
+``u_bank_1_2``'s pin edge (y = 1,391 um). Every net between the spine and
+band U east or west of it turns at one of the two corners where the spine
+opens into band U, and there the global routes kept their last overflows,
+some in routing cells inside the macros' edges that have no free track.
+Cells placed up to the macros' 10 um halo also take the corners' tracks for
+their pins.
+
+Three attempts were made at this cause:
+
+1. 99f0ee3: hard placement blockages at both corners, a 60 um square on the
+   spine's side and a 120 by 60 um band on band U's
+   (``flow/stepping_d/macro_place.tcl``, ``MOUTH_KEEPOUT``). This is the
+   release 1.5 run's D (run record "Releases and runs of record"), on eight
+   threads.
+2. The same with 100 um (200 by 100 um on band U's side), in the working
+   build on four threads.
+3. On attempt 1's placement and tree, half of the tracks of Metal2 to
+   Metal5 withheld from the global route by
+   ``set_global_routing_region_adjustment`` within 150 um of either corner,
+   from 20 um below to 30 um above the pin edges, so that the turns spread
+   into band U. Working build, four threads; the script is not in the tree.
+
+==============================  =================  =================  =================
+At slow                         b0f14b4 (attempt   1. Keep-outs of    3. And tracks
+                                4's placement)     60 um              withheld
+==============================  =================  =================  =================
+First route, congested cells    26 at round 20,    2 at round 20,     1,091 at round
+                                0 at the end       0 at the end       20, 10,275 at
+                                                                      round 25, stopped
+Repair's start                  -0.818 ns          -0.719 ns
+After setup repair              -0.048 ns          +0.002 ns
+Power recovery                  skipped            3,991 cells
+                                                   resized
+End of the stage, setup WNS /   -0.059 / -0.12 ns  -0.190 / -0.30 ns
+TNS
+End of the stage, hold WNS      +0.259 / +0.100    +0.242 / +0.066
+slow / fast                     ns                 ns
+Nets over the antenna rule      261                306
+Detailed route, passes 0 to     32,747 ... 507     32,048 ... 18
+last                            (stalled, pass 9)  (pass 19)
+==============================  =================  =================  =================
+
+Attempt 1's detailed route went 32,048, 10,498, 9,258, 611, 311, 263, 241,
+232, 209, 194, 112, 73, 64, 64, 13, 13, 11, 21, 18, 18 in passes 0 to 19
+(59.5 minutes). In pass 5, 251 of its 263 violations lay along the pin
+edges at the two corners (y 1,360 to 1,400 um; x 1,920 to 2,050 um and
+1,390 to 1,450 um), mostly shorts on Metal5 over the macros' edges and on
+Metal2 to Metal4 at the pins, against 550 of 590 around one corner before. The keep-outs
+took the stall away, but did not clear the corners.
+
+The stage then repaired 327 antenna violations after the detailed route
+with diodes, and routed again: 11,562 violations in the first pass, 1,336,
+950, 348 and 287 after it, and 196 in pass 10, some passes taking 14 to 25
+minutes at the corners. ``MAX_REPAIR_ANTENNAS_ITER_DRT`` (the flow's 5)
+repeats this while antennas remain: the second round ended at 38 violations
+and 15 antenna violations, and the third began at 1,159.
+
+Attempt 3's global route did not converge: the withheld tracks spread its
+overflow over both bank rows, and it was stopped at round 25.
+
+Attempt 2's first route had 11 congested cells at round 20 and none at the
+end. Its repair started at -0.892 ns and reached -0.130 ns, so recovery was
+skipped (FLW-0441), and the stage ended at -0.132 ns (TNS -0.35 ns) at
+slow, hold +0.092 ns at slow and +0.095 ns at fast, with 233 nets over the
+antenna rule. Its detailed route, run on six threads without the antenna
+repair so that it compares with attempt 1's first 20 passes, went 37,111,
+12,722, 11,131, 1,452, 760, 545, 540, 504, 489, 385 and 245 in passes 0 to
+10, against attempt 1's 112 in pass 10. The wider keep-outs push the
+turning nets' repeaters further from the corners without taking the turns
+away, and the route does worse at every pass.
+
+Of the three attempts, keep-outs of 60 um remove the stall but leave the
+corners short of tracks for the last few dozen wires, and the antenna
+repair after the detailed route opens them again in every round. The
+release 1.5 run's D stands as set out in the run record "Releases and runs
+of record" (release 1.5). The antenna repair's rounds, and the post-route
+ECO's, are where D's build time goes.
+

@@ -3,8 +3,10 @@ Releases and runs of record
 
 Release 1.0 of ``dmt_tx`` holds steppings A and B, release 1.1 adds
 stepping C, release 1.2 stepping D, and release 1.3 lays A, B and C out
-again on the mended register port. Release 1.1.1 changes only how the own check
-``clock_tree`` judges the tree. Release 1.2 adds stepping D.
+again on the mended register port. Releases 1.4 and 1.5 are runs of
+``make signoff`` that try to lay D out on the mended RTL as well; neither
+gives D a result. Release 1.1.1 changes only how the own check
+``clock_tree`` judges the tree.
 This note gives how each release was built and judged, the runs that the
 README's figures come from, and the commits since the last fresh-clone run
 that touch what ``make signoff`` runs.
@@ -435,6 +437,83 @@ Other checks
 
 - ``.ci/run`` passed at 3daa321 in a clean clone with an empty HOME in 22
   minutes, at low priority beside the release run.
+- Not run on this release: ``make handoff``, ``make release``, the Liberty
+  0.1.4 comparison and the kit's extra DRC rules.
+
+Release 1.5: keep-outs at D's spine mouth
+-----------------------------------------
+
+99f0ee3 keeps cells off the two corners where D's spine opens into band U
+(``flow/stepping_d/macro_place.tcl``), bounds D's detailed route at 20
+passes and each ECO route at 10 (``ECO_ROUTE_ITERATIONS``, 64 unless set),
+and builds D on eight threads, since its detailed route starts after A's and
+C's. The cause and the attempts are in the run record "Stepping D: area
+derivative" (keep-outs at the spine's mouth). ``eco/stepping_b.tcl``,
+``eco/eco.mk`` and ``flow/stepping_c/route_eco.tcl`` changed only in reading
+``ECO_ROUTE_ITERATIONS``, so A's, B's and C's stamps changed and their
+builds ran again with the same settings.
+
+The run
+~~~~~~~
+
+``make signoff`` started at 04:09 in a fresh clone of 99f0ee3 (``build/``
+linked outside the checkout; A and B on eight threads, C on six, D on
+eight).
+
+=====================  ==============  =========================================
+Part                   Ended           Result
+=====================  ==============  =========================================
+A to GDS               05:20
+C to GDS               05:29
+B's ECO                06:00
+C's ECO                06:14
+Sign-off of A          05:48           SIGNOFF PASS, 29 passed
+Sign-off of B          06:26           SIGNOFF PASS, 30 passed
+Sign-off of C          07:04           SIGNOFF PASS, 30 passed
+Own checks of A, B, C  06:12, 07:17,   all pass
+                       07:35
+D                      not ended       post-route ECO at 09:00
+=====================  ==============  =========================================
+
+A's, B's and C's final DEFs and netlists are byte for byte those of the
+release 1.4 run, and so are their sign-off figures, except that sign-off
+proved mutant 2 equivalent in A's run too (28 of 30 caught). The own checks
+are scan shift, four-state reset, floorplan, clock tree at three corners,
+idle power (A 8.82%, B 8.83%, C 7.74%) and, for B and C, the supply-wire
+comparison. ``runs/signoff.csv`` came out unchanged.
+
+Stepping D
+~~~~~~~~~~
+
+D's first global route had no overflow after 7.5 minutes (2 congested
+routing cells at round 20, against 26 without the keep-outs). The repair
+started at -0.719 ns, reached +0.002 ns, so power recovery ran (3,991 cells
+resized), and the stage ended at -0.190 ns (TNS -0.30 ns) at slow on the
+global routes, hold +0.242 ns at slow and +0.066 ns at fast, with 306 nets
+over the antenna rule. The detailed route came down to 18 violations in its
+20 passes, all at the two corners. Antenna repair after the detailed route
+(327 violations) then opened 11,562 violations, and each of the flow's
+rounds of antenna repair routes again for up to 20 passes, some of them 14
+to 25 minutes long at the corners. The three rounds repaired 327, 15 and
+1 antenna violations with 441, 22 and 2 diodes, and their routes ended at
+38, 52 and 78 violations. The stage ended at 08:33 after 3 h 34 min, with
+78 violations (33 at the corners, most of the rest along the same pin edges
+of row 2) and no antenna violation.
+
+D's post-route ECO began from -0.253 ns (TNS -0.37 ns) of setup at slow
+and +0.019 ns of hold at fast on the routed extraction. Its repair resized
+854 cells and added 60 buffers for design rules, 6 for hold, and cleared 3
+setup endpoints. Its detailed route ran 24,053 violations down to 13 in
+its 10 passes, and after antenna repair 2,393 down to 25 in nine. That is
+where D's build stood when these records were written. D's final database,
+stepping B's ECO on it and D's sign-off had not run, so ``make signoff``
+at 99f0ee3 has not given a result for D.
+
+Other checks
+~~~~~~~~~~~~
+
+- ``.ci/run`` passed at 99f0ee3 in a clean clone with an empty HOME in 24
+  minutes, at low priority beside D's detailed routes.
 - Not run on this release: ``make handoff``, ``make release``, the Liberty
   0.1.4 comparison and the kit's extra DRC rules.
 

@@ -506,11 +506,65 @@ records named in the last column give the report lines.
      - not read
      - Stepping D: area derivative
    * - stepping D, repaired nets routed again only (b0f14b4), on attempt 4's first route, working build
-     - global route
+     - detailed route, stopped in pass 10
      - -0.059 at global route
      - -0.12
      - +0.100 at fast at global route
      - not counted (incremental route, congestion allowed)
+     - 507 after 10 passes
+     - not read
+     - Stepping D: area derivative
+   * - stepping A, release 1.5 run, fresh clone of 99f0ee3
+     - sign-off (SIGNOFF PASS)
+     - +0.575 (shift +1.997)
+     - 0.00
+     - +0.062 at fast
+     - not read
+     - clean
+     - 980,672
+     - Releases and runs of record
+   * - stepping B, release 1.5 run
+     - sign-off (SIGNOFF PASS)
+     - +0.579 (shift +2.009)
+     - 0.00
+     - +0.042 at fast with 60 ps
+     - not read
+     - clean
+     - not read
+     - Releases and runs of record
+   * - stepping C, release 1.5 run
+     - sign-off (SIGNOFF PASS)
+     - +0.644 (shift +1.897)
+     - 0.00
+     - +0.056 at fast with 60 ps
+     - not read
+     - clean
+     - 947,028
+     - Releases and runs of record
+   * - stepping D, release 1.5 run, keep-outs of 60 um at the spine's mouth (attempt 1)
+     - post-route ECO, not ended when recorded
+     - -0.190 at global route
+     - -0.30
+     - +0.066 at fast at global route
+     - 0 (first route); not counted after the repair (congestion allowed)
+     - 18 after 20 passes, before antenna repair
+     - not read
+     - Stepping D: area derivative
+   * - stepping D, keep-outs of 100 um (attempt 2), working build, four threads
+     - detailed route without antenna repair, pass 10
+     - -0.132 at global route
+     - -0.35
+     - +0.092 at slow at global route
+     - 0 (first route)
+     - 245 after 11 passes
+     - not read
+     - Stepping D: area derivative
+   * - stepping D, tracks withheld at the spine's mouth (attempt 3), working build, four threads
+     - global route, stopped at round 25
+     - not timed
+     - not timed
+     - not timed
+     - 10,275 cells at round 25
      - not run
      - not read
      - Stepping D: area derivative

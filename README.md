@@ -19,11 +19,13 @@ instances. There are four steppings:
 Release 1.3 mended the register port (reg_ack is low at every reg_clk edge
 of a core reset, and a request whose acknowledge the reset cut is served
 again), which changed the RTL at 3319c9e. A, B and C are laid out on it and
-signed off: SIGNOFF PASS for all three in the release 1.4 run. **D is open:**
-it has no routed layout of the current RTL. Its build of the release 1.4 run
-stopped in the global-route stage (EST-0005, after antenna repair on a route
-left with congestion). D's release 1.2 layout is on the RTL before the mend,
-which has the reg_ack defect, and is withdrawn.
+signed off: SIGNOFF PASS for all three in the release 1.5 run. **D is open:**
+it has no signed-off layout of the current RTL. In the release 1.5 run D's
+build reached its post-route ECO with a detailed route that does not clear
+the corners of its spine's mouth (see Open items), and had not reached
+sign-off when these figures were written. D's release
+1.2 layout is on the RTL before the mend, which has the reg_ack defect, and
+is withdrawn.
 
 The DMT transmitter specification, the interface note, the integration note
 and the design review are in `doc/`.
@@ -33,12 +35,11 @@ and the design review are in `doc/`.
 ## Targets and results
 
 Figures are at slow (1.08 V, 125 C, 5% OCV) unless stated, from the release
-1.4 run (R4: `make signoff` in a fresh clone of 55581f9, stopped after 37
-minutes and run again at 2be8d54, which changes only D's global-route
-inputs). A's, B's and C's final DEFs and netlists there are byte for byte
-those of release 1.3, and so are A's and B's sign-off figures.
+1.5 run (R5: `make signoff` in a fresh clone of 99f0ee3). A's, B's and C's
+final DEFs and netlists there are byte for byte those of the release 1.3
+and 1.4 runs (C's after its ECO at 40f139e).
 
-| Target | Limit | A (R4) | B (R4) | C (R4) |
+| Target | Limit | A (R5) | B (R5) | C (R5) |
 |---|---|---|---|---|
 | Setup WNS at 105.984 MHz | 9.435 ns | +0.575 ns func, +1.997 ns shift | +0.579, +2.009 ns | +0.644, +1.897 ns |
 | Hold WNS, slow / typical / fast | A 40 ps, B and C 60 ps of uncertainty | +0.140 / +0.092 / +0.062 ns | +0.120 / +0.072 / +0.042 ns | +0.163 / +0.093 / +0.056 ns |
@@ -57,40 +58,50 @@ those of release 1.3, and so are A's and B's sign-off figures.
 | Kit's extra DRC rules | clean | not run on these layouts | not run | not run |
 | Placed instances | about 58,000, bar 116,000 | 62,446 | 62,537 | 61,941 |
 | Symbol period, samples, latency | 26,496 cycles, 8,832, 53,024 cycles | 26,496, 8,832, 53,002 | same RTL | same RTL |
-| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | 93.3% (28 of 30, mutant 2 proved equivalent in this run), 95% | 93.3% (28 of 30), 95% |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, mutant 2 proved equivalent), 95% (19 of 20) | 93.3% (28 of 30), 95% | 93.3% (28 of 30), 95% |
 | RTL coverage | 90% lines and branches | 100% lines, 99.56% branches | same | same |
 
-- R4: SIGNOFF PASS for `dmt_tx` (29 passed), `dmt_tx-b` (30) and `dmt_tx-c` (30); every own check passes on all three (scan shift, four-state reset, floorplan, clock tree at three corners, idle power, and for B and C the supply-wire comparison). D's build stopped in global route.
+- R5: SIGNOFF PASS for `dmt_tx` (29 passed), `dmt_tx-b` (30) and `dmt_tx-c` (30); every own check passes on all three (scan shift, four-state reset, floorplan, clock tree at three corners, idle power, and for B and C the supply-wire comparison). D's build had not ended when these figures were written.
 
 Stepping D, the area derivative on a die of 3,336.48 x 2,094.12 um (6.99
 mm2, limit 7.0 mm2), has no figures of the current RTL. Its targets are C's
 with the outline above and C's 41.26 mW as the standard-cell power goal.
 
 `make handoff`, `make release`, the Liberty 0.1.4 comparison and the kit's
-extra DRC rules were not run on the release 1.4 layouts. `make handoff`
+extra DRC rules were not run on the release 1.5 layouts. `make handoff`
 wrote and read back A's, B's and C's views from the identical release 1.3
 databases (HANDOFF CHECK PASS for all three).
 
 ## Open items
 
-- **Stepping D has no layout of the current RTL** (run record "Stepping D:
-  area derivative", the mended RTL). D's own global-route repair now bars
-  delay cells from every repair but hold repair and skips power recovery
-  while setup is missed, its global routes are resistance-aware, and its
-  placement target is 0.50. With these, D's placement and tree meet setup
-  on the estimate (+0.126 ns). In the release 1.4 run, a full route after
-  the repair on the global routes kept congestion at the corners of row 2
-  beside the spine's mouth, and antenna repair on it left no routes
-  (EST-0005). At b0f14b4 only the repaired nets are routed again, and
-  antennas are left to the detailed router. On the same first route this
-  stage ends at -0.059 ns (TNS -0.12 ns) at slow, with 261 nets over the
-  antenna rule. A detailed route of that stage still had 507 violations
-  after ten passes, nearly all at `u_bank_1_2`'s north-west corner, where
-  the congestion is. D is not signed off. `make signoff` at this commit has not given a result for
-  D.
-- D's standard-cell power goal (43.084 mW against C's 41.26 mW in release
-  1.2) stays listed in `signoff/pending`. D's repair skipped power recovery
-  at -0.048 ns, so its figure on the current RTL is not known.
+- **Stepping D has no signed-off layout of the current RTL** (run record
+  "Stepping D: area derivative", keep-outs at the spine's mouth). Every net
+  between D's spine and band U east or west of it turns at one of the two
+  corners where the spine opens into band U, over the pin edges of
+  `u_bank_1_1` and `u_bank_1_2`, and the detailed route does not clear
+  them. With
+  cells kept 60 um off both corners (99f0ee3) the detailed route in R5 came
+  down to 18 violations in its 20 passes, all at the corners, against a
+  stall near 500 before. Antenna repair after it (327 violations) opens
+  them again, each of the flow's rounds of antenna repair routes again for
+  up to 20 passes, and passes at the corners take up to 25 minutes on eight
+  threads. After three rounds the stage ended with 78 violations (33 at
+  the corners, most of the rest along the same pin edges) and no antenna
+  violation, 3 h 34 min after it started. D's post-route ECO then started
+  from -0.253 ns of setup at slow on the routed extraction; its first
+  detailed route ended at 13 violations and, after antenna repair, at 25.
+  D's final database, stepping B's ECO and D's sign-off had not run when
+  these figures were written, so `make signoff` at 99f0ee3 has no result
+  for D yet. Keep-outs of 100 um (attempt 2) left more violations at each
+  pass than 60 um (245 against 112 in pass 10). Withholding tracks from the
+  global route at the corners (attempt 3) spread its overflow over both
+  bank rows, and that route did not converge.
+- D's detailed-route miss is not listed in `signoff/pending`, because D
+  has not been judged on the current RTL.
+- D's standard-cell power goal stays listed in `signoff/pending` with
+  release 1.2's figure (43.084 mW against C's 41.26 mW), on the RTL before
+  the mend. In R5 D's repair met setup on the global routes and power
+  recovery ran, but D has no sign-off figure on the current RTL.
 - A request is counted as acknowledged from `reg_ack` as sampled at a
   `reg_clk` edge. When `rst_n` falls inside that edge's setup and hold
   window, the host and the port can decide differently; if the port counts
@@ -102,8 +113,8 @@ databases (HANDOFF CHECK PASS for all three).
 - DR-41 stays open for A's, B's and C's flows (two extractions with several
   corners in one session, read only by the ECOs' hold repair).
 - Idle power is from zero-delay simulation, so glitches are not counted.
-- Four surviving mutants are argued equivalent, not proved (sign-off's own
-  proof settled mutant 2 in B's and C's runs, not in A's).
+- Three surviving mutants are argued equivalent, not proved (sign-off's own
+  proof settled mutant 2 in A's, B's and C's runs of R5).
 - B holds its 0.75 ns transition limit through its SDC only.
 - The tree check takes no common-path credit.
 - B's ECO may buffer a net on its estimate before the routed-wire split.
@@ -135,9 +146,9 @@ through global placement for A and D with their checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies, floorplan and scan rules, D's leaf rule on a bad input), and
 `signoff run --early` on both placed databases. The parts run in five lanes
-side by side, 15 threads at CI's `NUM_CORES=4`. `.ci/run` passed at f331199
-in a clean clone with an empty HOME in 24 minutes, at low priority beside a
-detailed route of D (15.1 minutes at d551f12 with no other long run).
+side by side, 15 threads at CI's `NUM_CORES=4`. `.ci/run` passed at 99f0ee3
+in a clean clone with an empty HOME in 24 minutes, at low priority beside
+D's detailed routes (15.1 minutes at d551f12 with no other long run).
 
 ### Build, sign-off and hand-off
 
@@ -147,8 +158,8 @@ detailed route of D (15.1 minutes at d551f12 with no other long run).
   then B by its ECO.
 - `make signoff` builds all four steppings and judges each as its build
   ends, with the own checks. It fails on a miss that `signoff/pending` does
-  not list, or on a listed check that passes. At 2be8d54 it failed on D's
-  build (see Open items).
+  not list, or on a listed check that passes. At 99f0ee3 (R5) it had not
+  ended when these figures were written (see Open items).
 - `make release` runs all four under the release bars. It was last run in
   the release 1.2 clone, on the RTL before the mend.
 - `make handoff` writes the hand-off views of every stepping built.
