@@ -335,7 +335,7 @@ Stepping D
 
 Stepping D is an area derivative of stepping C: the same RTL, macros, ports
 and pin order, the same grid pattern, stepping B's two settings and C's
-clock tree with every leaf over 300 um split, on a die of 3,336.48 by 2,094.12 um (6.99 mm2, against 8.58 mm2)
+clock tree with every leaf over 300 um split, on a die of 3,336.96 by 2,094.12 um (6.99 mm2, against 8.58 mm2)
 with a floorplan of its own (DMT transmitter specification, Stepping D
 floorplan). For the chip it differs from C in:
 

@@ -555,7 +555,12 @@ away, and the route does worse at every pass.
 Of the three attempts, keep-outs of 60 um remove the stall but leave the
 corners short of tracks for the last few dozen wires, and the antenna
 repair after the detailed route opens them again in every round. The
-release 1.5 run's D stands as set out in the run record "Releases and runs
-of record" (release 1.5). The antenna repair's rounds, and the post-route
-ECO's, are where D's build time goes.
+release 1.5 run's D was built to the end from 99f0ee3 and judged: SIGNOFF
+FAIL, with 4 supply shorts and 10 Metal4 shorts along row 2's pin edges
+near the corners, one pin at 0.766 ns against 0.75 ns, and the power goal
+open (run record "Releases and runs of record", release 1.5). Timing, hold,
+clocks, IR drop and the gate-level runs pass. These misses are listed in
+``signoff/pending``. The antenna repair's rounds and the post-route ECO's
+routes are where D's build time goes (3 h 34 min for the detailed-route
+stage on eight threads).
 

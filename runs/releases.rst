@@ -472,7 +472,10 @@ Sign-off of B          06:26           SIGNOFF PASS, 30 passed
 Sign-off of C          07:04           SIGNOFF PASS, 30 passed
 Own checks of A, B, C  06:12, 07:17,   all pass
                        07:35
-D                      not ended       post-route ECO at 09:00
+D to GDS               09:12
+D's ECO                10:09
+Sign-off of D          10:36           SIGNOFF FAIL, 26 passed; routing, LVS
+                                       and electrical failed, goals open
 =====================  ==============  =========================================
 
 A's, B's and C's final DEFs and netlists are byte for byte those of the
@@ -480,7 +483,8 @@ release 1.4 run, and so are their sign-off figures, except that sign-off
 proved mutant 2 equivalent in A's run too (28 of 30 caught). The own checks
 are scan shift, four-state reset, floorplan, clock tree at three corners,
 idle power (A 8.82%, B 8.83%, C 7.74%) and, for B and C, the supply-wire
-comparison. ``runs/signoff.csv`` came out unchanged.
+comparison. A's, B's and C's rows of ``runs/signoff.csv`` came out
+unchanged; D's rows are R5's.
 
 Stepping D
 ~~~~~~~~~~
@@ -504,10 +508,35 @@ D's post-route ECO began from -0.253 ns (TNS -0.37 ns) of setup at slow
 and +0.019 ns of hold at fast on the routed extraction. Its repair resized
 854 cells and added 60 buffers for design rules, 6 for hold, and cleared 3
 setup endpoints. Its detailed route ran 24,053 violations down to 13 in
-its 10 passes, and after antenna repair 2,393 down to 25 in nine. That is
-where D's build stood when these records were written. D's final database,
-stepping B's ECO on it and D's sign-off had not run, so ``make signoff``
-at 99f0ee3 has not given a result for D.
+its 10 passes, and after antenna repair 2,393 down to 25 in nine. Two more rounds
+of antenna repair followed, and the ECO's last route ended at 49 violations
+with no antenna violation. After the ECO D's routed
+extraction read +0.084 ns of setup at slow and +0.064 ns of hold at fast,
+with 66 pins over B's 0.75 ns. Stepping B's ECO on D cleared those pins in
+its first round; its routes ended at 48 violations, and its final
+extraction read +0.069 ns at slow and +0.077 ns at fast, with one pin over
+the limit.
+
+D's sign-off (``dmt_tx-d``) gave SIGNOFF FAIL with 26 checks passed:
+
+- routing: 4 shorts of signal nets to VDD and VSS on Via4 and Metal4, and
+  10 Metal4 shorts, all at y 1,374 to 1,377 um along row 2's pin edges
+  (x 1,125 um, and 2,049 to 2,128 um east of the east corner); the kit's
+  deck found no marker (drc passed);
+- lvs: the same supply shorts (VDD with ``net36911`` and ``net41577``, VSS
+  with ``net33686``);
+- electrical: ``wire36841/A`` at 0.766 ns against 0.75 ns at slow, in both
+  modes;
+- goals (open, listed): 42.687 mW of standard cells against 41.26 mW.
+
+Setup +0.069 ns (shift +1.002 ns), hold +0.187 / +0.120 / +0.077 ns, clock
+slew 73.8 ps, IR drop 0.094%, 62,285 placed instances at 70.35%, and every
+gate-level run on the synthesised and final netlists (the reset run among
+them) pass. D's own checks scan shift, four-state reset, floorplan and
+clock tree (2.812 / 0.333 ns at slow) pass; idle power, the supply-wire
+comparison and the extraction scaling had not ended when this was written.
+The misses were added to ``signoff/pending`` after the run, with these
+figures and their cause, and D's sign-off was not run again.
 
 Other checks
 ~~~~~~~~~~~~

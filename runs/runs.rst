@@ -542,13 +542,13 @@ records named in the last column give the report lines.
      - 947,028
      - Releases and runs of record
    * - stepping D, release 1.5 run, keep-outs of 60 um at the spine's mouth (attempt 1)
-     - post-route ECO, not ended when recorded
+     - sign-off (SIGNOFF FAIL: routing, LVS, one transition; power goal open)
      - -0.190 at global route
      - -0.30
      - +0.066 at fast at global route
      - 0 (first route); not counted after the repair (congestion allowed)
-     - 18 after 20 passes, before antenna repair
-     - not read
+     - 18 after 20 passes, before antenna repair; 48 after B's ECO; sign-off: 4 supply shorts, 10 Metal4 shorts
+     - 946,026
      - Stepping D: area derivative
    * - stepping D, keep-outs of 100 um (attempt 2), working build, four threads
      - detailed route without antenna repair, pass 10

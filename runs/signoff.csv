@@ -67,17 +67,17 @@ dmt_tx-d,bench_symbol_cycles,26496
 dmt_tx-d,bench_symbol_samples,8832
 dmt_tx-d,bench_workload_end_ns,2.76886e+06
 dmt_tx-d,bench_workload_start_ns,1.26895e+06
-dmt_tx-d,cell_area_um2,946137
-dmt_tx-d,core_area_um2,6.86956e+06
-dmt_tx-d,die_area_um2,6.98699e+06
-dmt_tx-d,excepted_endpoints,1582
+dmt_tx-d,cell_area_um2,946026
+dmt_tx-d,core_area_um2,6.87055e+06
+dmt_tx-d,die_area_um2,6.98799e+06
+dmt_tx-d,excepted_endpoints,1588
 dmt_tx-d,exceptions,16
-dmt_tx-d,hold_slack_ns,0.031579
+dmt_tx-d,hold_slack_ns,0.07722
 dmt_tx-d,max_delays_ns,9.435
 dmt_tx-d,period_ns,9.435
-dmt_tx-d,power_mw,64.588
-dmt_tx-d,setup_slack_ns,0.259731
-dmt_tx-d,standard_cell_power_mw,43.0838
-dmt_tx-d,synth_cells,82976
-dmt_tx-d,timed_endpoints,25206
-dmt_tx-d,wire_length_um,5.42164e+06
+dmt_tx-d,power_mw,64.1961
+dmt_tx-d,setup_slack_ns,0.068529
+dmt_tx-d,standard_cell_power_mw,42.6869
+dmt_tx-d,synth_cells,83367
+dmt_tx-d,timed_endpoints,25208
+dmt_tx-d,wire_length_um,5.33393e+06

@@ -20,11 +20,12 @@ Release 1.3 mended the register port (reg_ack is low at every reg_clk edge
 of a core reset, and a request whose acknowledge the reset cut is served
 again), which changed the RTL at 3319c9e. A, B and C are laid out on it and
 signed off: SIGNOFF PASS for all three in the release 1.5 run. **D is open:**
-it has no signed-off layout of the current RTL. In the release 1.5 run D's
-build reached its post-route ECO with a detailed route that does not clear
-the corners of its spine's mouth (see Open items), and had not reached
-sign-off when these figures were written. D's release
-1.2 layout is on the RTL before the mend, which has the reg_ack defect, and
+it has no signed-off layout of the current RTL. In the release 1.5 run D
+was built to the end and judged: SIGNOFF FAIL, with 26 checks passed,
+routing and LVS failing on supply shorts at the corners of its spine's
+mouth, one pin at 0.766 ns against the 0.75 ns transition limit, and the
+standard-cell power goal open (see Open items). These misses are listed in
+`signoff/pending`. D's release 1.2 layout is on the RTL before the mend, which has the reg_ack defect, and
 is withdrawn.
 
 The DMT transmitter specification, the interface note, the integration note
@@ -39,33 +40,35 @@ Figures are at slow (1.08 V, 125 C, 5% OCV) unless stated, from the release
 final DEFs and netlists there are byte for byte those of the release 1.3
 and 1.4 runs (C's after its ECO at 40f139e).
 
-| Target | Limit | A (R5) | B (R5) | C (R5) |
-|---|---|---|---|---|
-| Setup WNS at 105.984 MHz | 9.435 ns | +0.575 ns func, +1.997 ns shift | +0.579, +2.009 ns | +0.644, +1.897 ns |
-| Hold WNS, slow / typical / fast | A 40 ps, B and C 60 ps of uncertainty | +0.140 / +0.092 / +0.062 ns | +0.120 / +0.072 / +0.042 ns | +0.163 / +0.093 / +0.056 ns |
-| Max data transition | A 1.0 ns, B and C 0.75 ns | 0.919 ns, 0.761 ns at typical | 0.669 ns, 0.533 ns at typical | 0.650 ns, 0.511 ns at typical |
-| Capacitance | Liberty limits, SRAM outputs 64 fF | met | met | met |
-| Clock slew at typical | 150 ps | 99.0 ps | 99.0 ps | 128.8 ps |
-| Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | met, port registers within 0.133 ns of the mean arrival | within 0.136 ns | within 0.107 ns |
-| Clock insertion / skew over all sinks, slow, typical, fast | 3.0 ns, 0.6 ns at every corner | 2.846 / 0.446, 1.857 / 0.309, 1.311 / 0.242 ns (largest SRAM advance 0.136 ns) | 2.843 / 0.446, 1.854 / 0.309, 1.309 / 0.240 ns | 2.852 / 0.332, 1.885 / 0.270, 1.328 / 0.217 ns (largest SRAM advance 0.186 ns) |
-| Hold-cell area | 10% of cell area | 4.47% (2,690 cells, 43,796 um2) | 4.46% | 4.64% (2,699 cells, 43,943 um2) |
-| Moved cells | B: 5% of A's 62,087 | | 9 moved, 87 added, 39 resized (limit 3,104) | not limited |
-| Idle power | 15% of full-load standard-cell power | 8.82% (4.453 of 50.478 mW) | 8.83% (4.453 of 50.458 mW) | 7.74% (3.248 of 41.984 mW) |
-| Power at full load (three symbols after the first sample), typical | C: standard cells 42.56 mW | 71.661 mW: standard cells 50.155 (clock 22.321, sequential 16.536, combinational 11.298), SRAMs 21.506 | 71.641 mW: 50.134 (22.305, 16.528, 11.302) | 63.252 mW: standard cells 41.745 (13.977, 16.483, 11.285), SRAMs 21.506 |
-| Static IR drop at full load | 2% per rail | 0.089% (1.065 mV), at assumed TopMetal2 crossings | 0.089% (1.065 mV) | 0.089% (1.071 mV) |
-| Outline, utilization | die 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 57.58% final | same outline, 57.60% | same outline, 57.18% |
-| DRC, LVS, antennas | clean | clean, 0 markers | clean | clean |
-| Kit's extra DRC rules | clean | not run on these layouts | not run | not run |
-| Placed instances | about 58,000, bar 116,000 | 62,446 | 62,537 | 61,941 |
-| Symbol period, samples, latency | 26,496 cycles, 8,832, 53,024 cycles | 26,496, 8,832, 53,002 | same RTL | same RTL |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, mutant 2 proved equivalent), 95% (19 of 20) | 93.3% (28 of 30), 95% | 93.3% (28 of 30), 95% |
-| RTL coverage | 90% lines and branches | 100% lines, 99.56% branches | same | same |
+| Target | Limit | A (R5) | B (R5) | C (R5) | D (R5, not signed off) |
+|---|---|---|---|---| --- |
+| Setup WNS at 105.984 MHz | 9.435 ns | +0.575 ns func, +1.997 ns shift | +0.579, +2.009 ns | +0.644, +1.897 ns | +0.069, +1.002 ns |
+| Hold WNS, slow / typical / fast | A 40 ps, B and C 60 ps of uncertainty | +0.140 / +0.092 / +0.062 ns | +0.120 / +0.072 / +0.042 ns | +0.163 / +0.093 / +0.056 ns | +0.187 / +0.120 / +0.077 ns |
+| Max data transition | A 1.0 ns, B and C 0.75 ns | 0.919 ns, 0.761 ns at typical | 0.669 ns, 0.533 ns at typical | 0.650 ns, 0.511 ns at typical | **0.766 ns at slow on one pin (over)**, 0.629 ns at typical |
+| Capacitance | Liberty limits, SRAM outputs 64 fF | met | met | met | met |
+| Clock slew at typical | 150 ps | 99.0 ps | 99.0 ps | 128.8 ps | 73.8 ps |
+| Port budgets | framer 4.2, samples 3.8, strobe 5.0, register port 8 of 20 ns | met, port registers within 0.133 ns of the mean arrival | within 0.136 ns | within 0.107 ns | within 0.068 ns |
+| Clock insertion / skew over all sinks, slow, typical, fast | 3.0 ns, 0.6 ns at every corner | 2.846 / 0.446, 1.857 / 0.309, 1.311 / 0.242 ns (largest SRAM advance 0.136 ns) | 2.843 / 0.446, 1.854 / 0.309, 1.309 / 0.240 ns | 2.852 / 0.332, 1.885 / 0.270, 1.328 / 0.217 ns (largest SRAM advance 0.186 ns) | 2.812 / 0.333, 1.820 / 0.223, 1.257 / 0.169 ns |
+| Hold-cell area | 10% of cell area | 4.47% (2,690 cells, 43,796 um2) | 4.46% | 4.64% (2,699 cells, 43,943 um2) | 4.61% (2,680 cells, 43,633 um2) |
+| Moved cells | B: 5% of A's 62,087 | | 9 moved, 87 added, 39 resized (limit 3,104) | not limited | not limited |
+| Idle power | 15% of full-load standard-cell power | 8.82% (4.453 of 50.478 mW) | 8.83% (4.453 of 50.458 mW) | 7.74% (3.248 of 41.984 mW) | own check not ended when recorded |
+| Power at full load (three symbols after the first sample), typical | C: standard cells 42.56 mW | 71.661 mW: standard cells 50.155 (clock 22.321, sequential 16.536, combinational 11.298), SRAMs 21.506 | 71.641 mW: 50.134 (22.305, 16.528, 11.302) | 63.252 mW: standard cells 41.745 (13.977, 16.483, 11.285), SRAMs 21.506 | 64.196 mW: standard cells **42.687 against the 41.26 goal (open)** (14.161, 16.502, 12.024), SRAMs 21.509 |
+| Static IR drop at full load | 2% per rail | 0.089% (1.065 mV), at assumed TopMetal2 crossings | 0.089% (1.065 mV) | 0.089% (1.071 mV) | 0.094% (1.124 mV) |
+| Outline, utilization | die 8.6 mm2, 53% at start | 3,581.76 x 2,396.52 um (8.58 mm2), 57.58% final | same outline, 57.60% | same outline, 57.18% | 3,336.96 x 2,094.12 um (6.99 mm2, limit 7.0), 70.35% final |
+| DRC, LVS, antennas | clean | clean, 0 markers | clean | clean | **4 supply shorts and 10 Metal4 shorts (routing), 2 LVS shorts**; the kit's deck and antennas clean |
+| Kit's extra DRC rules | clean | not run on these layouts | not run | not run | not run |
+| Placed instances | about 58,000, bar 116,000 | 62,446 | 62,537 | 61,941 | 62,285 |
+| Symbol period, samples, latency | 26,496 cycles, 8,832, 53,024 cycles | 26,496, 8,832, 53,002 | same RTL | same RTL | same RTL |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30, mutant 2 proved equivalent), 95% (19 of 20) | 93.3% (28 of 30), 95% | 93.3% (28 of 30), 95% | 93.3% (28 of 30), 95% |
+| RTL coverage | 90% lines and branches | 100% lines, 99.56% branches | same | same | same |
 
-- R5: SIGNOFF PASS for `dmt_tx` (29 passed), `dmt_tx-b` (30) and `dmt_tx-c` (30); every own check passes on all three (scan shift, four-state reset, floorplan, clock tree at three corners, idle power, and for B and C the supply-wire comparison). D's build had not ended when these figures were written.
+- R5: SIGNOFF PASS for `dmt_tx` (29 passed), `dmt_tx-b` (30) and `dmt_tx-c` (30); every own check passes on all three (scan shift, four-state reset, floorplan, clock tree at three corners, idle power, and for B and C the supply-wire comparison). R5: SIGNOFF FAIL for `dmt_tx-d` (26 passed; routing, LVS and electrical failed, goals open); D's own checks scan shift, four-state reset, floorplan and clock tree at three corners pass, and idle power, the supply-wire comparison and the extraction scaling had not ended when these figures were written.
 
-Stepping D, the area derivative on a die of 3,336.48 x 2,094.12 um (6.99
-mm2, limit 7.0 mm2), has no figures of the current RTL. Its targets are C's
-with the outline above and C's 41.26 mW as the standard-cell power goal.
+Stepping D, the area derivative on a die of 3,336.96 x 2,094.12 um (6.99
+mm2, limit 7.0 mm2), has C's targets with the outline above and C's
+41.26 mW as the standard-cell power goal. Its column is R5's layout of the
+current RTL, which is not signed off. Its routed layout is in
+`runs/layout_d.png`.
 
 `make handoff`, `make release`, the Liberty 0.1.4 comparison and the kit's
 extra DRC rules were not run on the release 1.5 layouts. `make handoff`
@@ -90,18 +93,23 @@ databases (HANDOFF CHECK PASS for all three).
   violation, 3 h 34 min after it started. D's post-route ECO then started
   from -0.253 ns of setup at slow on the routed extraction; its first
   detailed route ended at 13 violations and, after antenna repair, at 25.
-  D's final database, stepping B's ECO and D's sign-off had not run when
-  these figures were written, so `make signoff` at 99f0ee3 has no result
-  for D yet. Keep-outs of 100 um (attempt 2) left more violations at each
+  The ECO's second route ended at 49 violations, and stepping B's ECO on
+  D at 48. Sign-off then found 4 shorts of signal nets to VDD and VSS and
+  10 Metal4 shorts along the pin edges near the corners (its own deck
+  found none), 2 shorts in LVS, and one pin, `wire36841/A`, at 0.766 ns
+  against 0.75 ns at slow. Setup (+0.069 ns), hold (+0.077 ns at fast),
+  clocks, IR drop and the gate-level runs (the reset run among them) pass
+  on D's final netlist. Keep-outs of 100 um (attempt 2) left more violations at each
   pass than 60 um (245 against 112 in pass 10). Withholding tracks from the
   global route at the corners (attempt 3) spread its overflow over both
   bank rows, and that route did not converge.
-- D's detailed-route miss is not listed in `signoff/pending`, because D
-  has not been judged on the current RTL.
-- D's standard-cell power goal stays listed in `signoff/pending` with
-  release 1.2's figure (43.084 mW against C's 41.26 mW), on the RTL before
-  the mend. In R5 D's repair met setup on the global routes and power
-  recovery ran, but D has no sign-off figure on the current RTL.
+- After these three attempts the misses are listed in `signoff/pending`
+  with R5's figures and cause, as the requirements' rule asks: routing and
+  LVS shorts, the one transition, and D's standard-cell power, 42.687 mW
+  against C's 41.26 mW (43.084 mW in release 1.2 on the RTL before the
+  mend). With them listed, D's sign-off would be SIGNOFF OPEN; it was not
+  run again. `make handoff` for D was started in the release clone from
+  R5's final database; its result is not recorded here.
 - A request is counted as acknowledged from `reg_ack` as sampled at a
   `reg_clk` edge. When `rst_n` falls inside that edge's setup and hold
   window, the host and the port can decide differently; if the port counts
@@ -158,8 +166,10 @@ D's detailed routes (15.1 minutes at d551f12 with no other long run).
   then B by its ECO.
 - `make signoff` builds all four steppings and judges each as its build
   ends, with the own checks. It fails on a miss that `signoff/pending` does
-  not list, or on a listed check that passes. At 99f0ee3 (R5) it had not
-  ended when these figures were written (see Open items).
+  not list, or on a listed check that passes. At 99f0ee3 (R5) it reached
+  D's sign-off, which failed on misses that were listed only after the run
+  (see Open items); the run had not ended when these figures were
+  written.
 - `make release` runs all four under the release bars. It was last run in
   the release 1.2 clone, on the RTL before the mend.
 - `make handoff` writes the hand-off views of every stepping built.
