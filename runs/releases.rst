@@ -437,8 +437,13 @@ Other checks
 
 - ``.ci/run`` passed at 3daa321 in a clean clone with an empty HOME in 22
   minutes, at low priority beside the release run.
-- Not run on this release: ``make handoff``, ``make release``, the Liberty
-  0.1.4 comparison and the kit's extra DRC rules.
+- ``make handoff HANDOFF_REVISIONS=D`` in the release clone after D's
+  build: HANDOFF CHECK FAIL on two findings, D's pins against
+  ``doc/pin_order_d.txt`` (written from release 1.2's database, on a die
+  0.48 um narrower) and 73 pins against the written abstract, first
+  ``reg_addr[6]``. The cause was not looked into.
+- Not run on this release: ``make handoff`` for A to C, ``make release``,
+  the Liberty 0.1.4 comparison and the kit's extra DRC rules.
 
 Release 1.5: keep-outs at D's spine mouth
 -----------------------------------------
@@ -536,15 +541,23 @@ them) pass. D's own checks scan shift, four-state reset, floorplan and
 clock tree (2.812 / 0.333 ns at slow) pass; idle power, the supply-wire
 comparison and the extraction scaling had not ended when this was written.
 The misses were added to ``signoff/pending`` after the run, with these
-figures and their cause, and D's sign-off was not run again.
+figures and their cause (fcfcea9). ``signoff run signoff/dmt_tx_d.toml``
+on the same databases in the release clone at fcfcea9, with its own
+``--out``, then gave SIGNOFF OPEN: 27 passed (record too); routing, LVS,
+electrical and goals open.
 
 Other checks
 ~~~~~~~~~~~~
 
 - ``.ci/run`` passed at 99f0ee3 in a clean clone with an empty HOME in 24
   minutes, at low priority beside D's detailed routes.
-- Not run on this release: ``make handoff``, ``make release``, the Liberty
-  0.1.4 comparison and the kit's extra DRC rules.
+- ``make handoff HANDOFF_REVISIONS=D`` in the release clone after D's
+  build: HANDOFF CHECK FAIL on two findings, D's pins against
+  ``doc/pin_order_d.txt`` (written from release 1.2's database, on a die
+  0.48 um narrower) and 73 pins against the written abstract, first
+  ``reg_addr[6]``. The cause was not looked into.
+- Not run on this release: ``make handoff`` for A to C, ``make release``,
+  the Liberty 0.1.4 comparison and the kit's extra DRC rules.
 
 Release 1.1.1
 -------------

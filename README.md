@@ -107,9 +107,14 @@ databases (HANDOFF CHECK PASS for all three).
   with R5's figures and cause, as the requirements' rule asks: routing and
   LVS shorts, the one transition, and D's standard-cell power, 42.687 mW
   against C's 41.26 mW (43.084 mW in release 1.2 on the RTL before the
-  mend). With them listed, D's sign-off would be SIGNOFF OPEN; it was not
-  run again. `make handoff` for D was started in the release clone from
-  R5's final database; its result is not recorded here.
+  mend). A second `signoff run` of D on R5's databases against the new
+  list (in the release clone at fcfcea9) gave SIGNOFF OPEN: 27 passed;
+  routing, LVS, electrical and goals open. `make handoff` for D from R5's final database (in the release
+  clone) fails its check on two findings: D's pins differ from
+  `doc/pin_order_d.txt`, which was written from release 1.2's database (the
+  die is now 0.48 um wider), and 73 pins differ in layer or position from
+  the written abstract. Neither was looked into, and no views of D are
+  delivered.
 - A request is counted as acknowledged from `reg_ack` as sampled at a
   `reg_clk` edge. When `rst_n` falls inside that edge's setup and hold
   window, the host and the port can decide differently; if the port counts
